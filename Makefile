@@ -22,7 +22,7 @@ sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sy
 RTL := $(wildcard rtl/*.sv)
 orfs_var = $(shell $(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): *//p')
 
-.PHONY: all platform tile-synth tile-floorplan tile-place tile-views check-withdrawn check-withdrawn-case \
+.PHONY: all platform tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views check-withdrawn check-withdrawn-case \
 	check-floorplan-tile clean-tile
 
 all: tile-place
@@ -42,6 +42,9 @@ TILE := $(call results,sart_tile)
 tile-synth: $(TILE)/1_synth.odb
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.gds
 
 $(TILE)/1_synth.odb: $(PLATFORM_READY) designs/sart_tile.json $(call sources,sart_tile) \
 		constraints/sart_tile.func.sdc flow/common.mk
@@ -52,18 +55,30 @@ $(TILE)/2_floorplan.odb: $(TILE)/1_synth.odb flow/sart_tile/config.mk flow/sart_
 		flow/sart_tile/pins.tcl flow/sart_tile/macro_place.tcl flow/sart_tile/pdn.tcl
 	$(call orfs,sart_tile) do-floorplan
 
-$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb
+$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/scan_stitch.tcl
 	$(call orfs,sart_tile) do-place
 	$(call orfs,sart_tile) 3_place.odb.def 3_place.odb.v
+
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+	$(call orfs,sart_tile) do-cts
+
+$(TILE)/5_route.odb: $(TILE)/4_cts.odb
+	$(call orfs,sart_tile) do-route
+
+$(TILE)/6_final.odb: $(TILE)/5_route.odb
+	$(call orfs,sart_tile) do-finish
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb
+	$(call orfs,sart_tile) do-gds
 
 clean-tile:
 	rm -rf $(BUILD_DIR)/sart_tile
 
 # TILE VIEWS
 # The top reads the abstract, the netlist and one timing model per corner beside the tile's results.
-# They come from TILE_VIEW_STAGE, the placed database until the tile is routed, and a routed stage
-# needs its SPEF. flow/sart.mk names the view files as its own targets, so a stamp stands for them.
-TILE_VIEW_STAGE ?= 3_place
+# They come from TILE_VIEW_STAGE, the routed tile with its SPEF. CI, which stops at placement, writes
+# them from the placed tile. flow/sart.mk names the view files as its own targets, so a stamp stands for them.
+TILE_VIEW_STAGE ?= 6_final
 TILE_VIEW_SPEF ?= $(TILE)/$(TILE_VIEW_STAGE).spef
 TILE_VIEW_LOGS := $(BUILD_DIR)/sart_tile/logs/asap7/sart_tile/base
 
@@ -111,6 +126,172 @@ check-floorplan-tile:
 
 -include flow/sart.mk
 
+# SCAN SHIFT
+# Shift simulation through every chain of a level's gate netlist. The top reads the tile's netlist and
+# chain table beside its own.
+SCAN_SHIFT := $(BUILD_DIR)/scan_shift
+SCAN_NETLIST ?= 6_final.v
+scan_shift = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-case
+
+scan-shift-tile:
+	$(scan_shift) sart_tile $(SCAN_SHIFT)/sart_tile $(TILE)/scan_chains.tsv $(TILE)/$(SCAN_NETLIST)
+
+scan-shift-top:
+	$(scan_shift) sart $(SCAN_SHIFT)/sart $(TOP)/scan_chains.tsv $(TOP)/$(SCAN_NETLIST) \
+	  $(TILE)/scan_chains.tsv $(TILE)/$(SCAN_NETLIST)
+
+# The case bypasses one flop of the tile's chain 1, so the simulation must fail on that chain.
+scan-shift-case:
+	mkdir -p $(SCAN_SHIFT)/case
+	python3 scripts/break_scan_chain.py $(TILE)/$(SCAN_NETLIST) $(TILE)/scan_chains.tsv 1 \
+	  $(SCAN_SHIFT)/case/sart_tile.v
+	@if $(scan_shift) sart_tile $(SCAN_SHIFT)/case $(TILE)/scan_chains.tsv $(SCAN_SHIFT)/case/sart_tile.v \
+	    > $(SCAN_SHIFT)/case/run.log 2>&1; then \
+		cat $(SCAN_SHIFT)/case/run.log; \
+		echo "scan_shift passed a tile netlist with a broken chain"; exit 1; \
+	fi; \
+	cat $(SCAN_SHIFT)/case/run.log; \
+	if grep -q -P '^1\t\w+\t\d+\t\d+\tFAIL' $(SCAN_SHIFT)/case/run.log; then \
+		echo "scan_shift failed on the broken chain 1, as it must"; \
+	else \
+		echo "scan_shift failed, but not on the broken chain 1"; exit 1; \
+	fi
+
+# PROJECT CHECKS
+# Targets that the signoff command does not measure. Each has a -case twin that must see it fail.
+.PHONY: slvt-share slvt-share-case floorplan-figures-case flat-timing flat-timing-case \
+	check-withdrawn-gds check-withdrawn-gds-case
+
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+CHECK_STAGE ?= 6_final
+STA ?= sta
+PYTHON_EXE ?= python3
+
+# $(call expect_failure,COMMAND,LOG,PATTERN) passes only when COMMAND fails and its log holds PATTERN,
+# so that a case cannot pass on a missing file or a crash.
+expect_failure = if $(1) > $(2) 2>&1; then \
+	  cat $(2); echo "error: passed a bad input, see $(2)"; exit 1; \
+	elif grep -q '$(3)' $(2); then \
+	  echo "failed as it must: $$(grep -m 1 '$(3)' $(2))"; \
+	else \
+	  tail -20 $(2); echo "error: failed for another reason, see $(2)"; exit 1; \
+	fi
+
+# SLVT SHARE
+slvt-share:
+	TILE_DB=$(TILE)/$(CHECK_STAGE).odb TOP_DB=$(TOP)/$(CHECK_STAGE).odb \
+	  $(OPENROAD) -no_init -exit scripts/slvt_share.tcl
+
+# The tile alone goes to 29 % SLVT, which the block as a whole still passes.
+slvt-share-case:
+	mkdir -p $(CHECKS_DIR)
+	SOURCE_DB=$(TILE)/$(CHECK_STAGE).odb CASE_DB=$(CHECKS_DIR)/sart_tile_slvt.odb SLVT_PERCENT=29 \
+	  $(OPENROAD) -no_init -exit tests/cases/slvt_swap.tcl
+	@$(call expect_failure,TILE_DB=$(CHECKS_DIR)/sart_tile_slvt.odb TOP_DB=$(TOP)/$(CHECK_STAGE).odb \
+	  $(OPENROAD) -no_init -exit scripts/slvt_share.tcl,$(CHECKS_DIR)/slvt_share_case.log,^FAIL sart_tile SLVT share)
+
+# FLOORPLAN CASES
+# Utilization, channels, spine and edge margins are held by the CI floorplan checks, which must fail on
+# a channel moved 2 um wider and on a tile with every other cell removed.
+floorplan-figures-case:
+	mkdir -p $(CHECKS_DIR)
+	SOURCE_DB=$(TOP)/3_place.odb CASE_DB=$(CHECKS_DIR)/sart_wide_channel.odb SHIFT_UM=2 \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_wide_channel.tcl
+	@$(call expect_failure,PLACED_DB=$(CHECKS_DIR)/sart_wide_channel.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan_top.tcl,$(CHECKS_DIR)/floorplan_top_case.log,outside 0 to 10 um)
+	SOURCE_DB=$(TILE)/3_place.odb CASE_DB=$(CHECKS_DIR)/sart_tile_sparse.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/floorplan_sparse_tile.tcl
+	@$(call expect_failure,ODB_FILE=$(CHECKS_DIR)/sart_tile_sparse.odb \
+	  MAX_ROUTING_LAYER=$(call orfs_var,sart_tile,MAX_ROUTING_LAYER) \
+	  MACRO_ROWS_HALO_X=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_X) \
+	  MACRO_ROWS_HALO_Y=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_Y) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan_tile.tcl,$(CHECKS_DIR)/floorplan_tile_case.log,^FAIL utilization)
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics as the sign-off runs leave them, so both runs come first.
+# The Liberty lists are the tile's, because the top's also name the tile's own timing model.
+FLAT_DIR ?= $(BUILD_DIR)/signoff
+FLAT_LIBS_slow = $(call orfs_var,sart_tile,SLOW_LIB_FILES)
+FLAT_LIBS_fast = $(call orfs_var,sart_tile,FAST_LIB_FILES)
+
+# $(call flat_timing,CORNER,MODE,OVERRIDES)
+flat_timing = CORNER=$(1) MODE=$(2) SDC_FILE=constraints/sart.$(2).sdc LIB_FILES='$(FLAT_LIBS_$(1))' \
+	TOP_NETLIST=$(FLAT_DIR)/sart/layout/final.v TILE_NETLIST=$(FLAT_DIR)/sart_tile/layout/final.v \
+	TOP_SPEF=$(FLAT_DIR)/sart/parasitics/$(1).spef TILE_SPEF=$(FLAT_DIR)/sart_tile/parasitics/$(1).spef \
+	$(3) $(STA) -no_init -exit scripts/flat_timing.tcl
+
+flat-timing:
+	mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	$(foreach corner,slow fast,$(foreach mode,func shift, \
+	  $(call flat_timing,$(corner),$(mode)) > $(CHECKS_DIR)/flat_timing_$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -E '^(ok |FAIL|Error|flat_timing)' $(CHECKS_DIR)/flat_timing_$(mode)_$(corner).log;)) \
+	exit $$status
+
+# Three bad inputs: the memory Liberty left out, the top's SPEF given for the tiles, and 300 ps
+# more setup uncertainty on clk.
+flat-timing-case:
+	mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,$(call flat_timing,slow,func, \
+	  LIB_FILES='$(filter-out %/fakeram_256x64.lib %/fakeregfile_128x64.lib,$(FLAT_LIBS_slow))'), \
+	  $(CHECKS_DIR)/flat_timing_case_liberty.log,^FAIL.* unlinked cells)
+	@$(call expect_failure,$(call flat_timing,slow,func,TILE_SPEF=$(FLAT_DIR)/sart/parasitics/slow.spef), \
+	  $(CHECKS_DIR)/flat_timing_case_spef.log,^FAIL.* unannotated drivers)
+	@$(call expect_failure,$(call flat_timing,slow,func,SDC_FILE=tests/cases/flat_timing_tight.sdc), \
+	  $(CHECKS_DIR)/flat_timing_case_slack.log,^FAIL.* worst setup slack)
+
+# WITHDRAWN MACRO IN GDS
+# check_withdrawn.sh reads a layout's cell names with KLayout. The GDS exists only after the final
+# stage, so these files stay out of the CI list.
+WITHDRAWN_GDS ?= $(TILE)/6_final.gds $(TOP)/6_final.gds
+
+check-withdrawn-gds:
+	PYTHON_EXE=$(PYTHON_EXE) scripts/check_withdrawn.sh $(WITHDRAWN_GDS)
+
+check-withdrawn-gds-case:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/cases/withdrawn_macro_gds.py $(CHECKS_DIR)/withdrawn_macro.gds
+	@$(call expect_failure,PYTHON_EXE=$(PYTHON_EXE) scripts/check_withdrawn.sh $(CHECKS_DIR)/withdrawn_macro.gds, \
+	  $(CHECKS_DIR)/check_withdrawn_gds_case.log,withdrawn cell found)
+
+# SIGN-OFF
+# Every level from its sources to GDS, the tile's hand-off views in between, then the signoff command
+# at both levels and the project's own checks. Every check runs, and the summary names each one that
+# failed.
+SIGNOFF_CHECKS := scan-shift-tile scan-shift-top scan-shift-case reset-sim reset-sim-case \
+	slvt-share slvt-share-case flat-timing flat-timing-case check-withdrawn check-withdrawn-case \
+	check-withdrawn-gds check-withdrawn-gds-case check-floorplan-tile check-floorplan-top floorplan-figures-case
+SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
+
+.PHONY: signoff signoff-levels signoff-checks
+
+signoff:
+	$(MAKE) tile-final
+	$(MAKE) tile-views
+	$(MAKE) top-final
+	$(MAKE) -k signoff-levels signoff-checks
+
+signoff-levels:
+	@status=0; \
+	$(SIGNOFF) run signoff/sart_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/sart.toml || status=1; \
+	exit $$status
+
+signoff-checks: WITHDRAWN_FILES += $(TILE)/6_final.v $(TILE)/6_final.def $(TOP)/1_2_yosys.v $(TOP)/6_final.v $(TOP)/6_final.def
+signoff-checks:
+	mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check WITHDRAWN_FILES='$(WITHDRAWN_FILES)' > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    echo "pass  $$check"; \
+	  else \
+	    echo "FAIL  $$check (see $(SIGNOFF_LOGS)/$$check.log)"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
 # CONTINUOUS INTEGRATION
 # Function at both levels, then the partition through placement with its
 # floorplan and early constraint checks, and the top's early checks on its
@@ -130,6 +311,7 @@ test-function:
 test-tile: tile-place check-withdrawn check-withdrawn-case check-floorplan-tile
 	$(SIGNOFF) run signoff/sart_tile.toml --early $(TILE)/3_place.odb
 
-test-top: tile-views
+test-top:
+	$(MAKE) TILE_VIEW_STAGE=3_place tile-views
 	$(MAKE) top-synth
 	$(SIGNOFF) run signoff/sart.toml --early $(TOP)/1_2_yosys.v

@@ -1,4 +1,4 @@
-.PHONY: top-synth top-floorplan top-place top-ir-early top-picture check-floorplan-top clean-top
+.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-route top-final top-ir-early top-picture check-floorplan-top clean-top
 
 # TOP
 # The top reads the tile as a hardened macro: the abstract and the timing views that the partition flow
@@ -12,6 +12,9 @@ top_orfs = $(call orfs,sart) TILE_VIEWS=$(TILE_VIEWS)
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.gds
 
 $(TILE_VIEW_FILES):
 	@echo "error: $@ is missing; the partition flow must write the tile's abstract and timing views first" >&2
@@ -25,18 +28,36 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/sart/config.mk flow/sart/floorpl
 		flow/sart/tapcell.tcl flow/sart/pdn.tcl
 	$(top_orfs) do-floorplan
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/scan_stitch.tcl
 	$(top_orfs) do-place
+	$(top_orfs) 3_place.odb.v
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+	$(top_orfs) do-cts
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb
+	$(top_orfs) do-route
+
+$(TOP)/6_final.odb: $(TOP)/5_route.odb
+	$(top_orfs) do-finish
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE_VIEWS)/6_final.gds
+	$(top_orfs) do-gds
 
 clean-top:
 	rm -rf $(BUILD_DIR)/sart
 
-# EARLY IR
-# Static drop on the floorplan's grid, fed at the bump points that bumps.tcl writes for sign-off.
-top-ir-early: $(TOP)/2_floorplan.odb flow/sart/bumps.tcl flow/sart/ir_early.tcl
+# BUMPS
+# Sign-off feeds the grid at the points under the bump pads. They follow the die and the grid only, so
+# the table is committed beside the configuration and rebuilt when the floorplan moves.
+top-bumps: $(TOP)/2_floorplan.odb flow/sart/bumps.tcl
 	mkdir -p $(TOP_POWER)
-	FLOOR_DB=$(TOP)/2_floorplan.odb POWER_DIR=$(TOP_POWER) SUPPLY_VOLTS=0.70 \
+	FLOOR_DB=$(TOP)/2_floorplan.odb POWER_DIR=$(TOP_POWER) SUPPLY_VOLTS=0.70 BUMPS_TOML=signoff/sart.power.toml \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit -log $(TOP_POWER)/bumps.log flow/sart/bumps.tcl
+
+# EARLY IR
+# Static drop on the floorplan's grid, fed at the same bump points as sign-off.
+top-ir-early: top-bumps flow/sart/ir_early.tcl
 	FLOOR_DB=$(TOP)/2_floorplan.odb POWER_DIR=$(TOP_POWER) SUPPLY_VOLTS=0.70 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LIMITS_FILE=signoff/sart.limits.toml \
 	  TYPICAL_LIBS="$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)" \

@@ -55,8 +55,6 @@ module sart_tile
   logic [1:0]   residual_group;
   logic         readout;
   logic [8:0]   readout_address;
-  logic         config_clk;
-  logic         recip_clk;
 
   always_ff @(posedge clk) begin
     reset      <= !rst_n;
@@ -87,29 +85,12 @@ module sart_tile
     readout_address <= img_addr;
   end
 
-  // The wide input registers load only with their strobe
-  sart_clock_gate u_gate_config (
-    .clk       (clk),
-    .enable    (cfg_valid),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (config_clk)
-  );
-
-  sart_clock_gate u_gate_recip (
-    .clk       (clk),
-    .enable    (recip_valid),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (recip_clk)
-  );
-
-  always_ff @(posedge config_clk) begin
-    config_lane <= cfg_lane;
-    config_data <= cfg_data;
-  end
-
-  always_ff @(posedge recip_clk) begin
+  // The wide input registers load every cycle and are read only under their registered strobe. A
+  // clock gate enabled from a pin would be clocked ahead of the registers by its own branch and lose
+  // that much of the port budget.
+  always_ff @(posedge clk) begin
+    config_lane         <= cfg_lane;
+    config_data         <= cfg_data;
     recip_write_address <= recip_addr;
     recip_write_data    <= recip_data;
   end

@@ -77,7 +77,8 @@ module sart_voxel_pipe
   end
 
   always_ff @(posedge backward_clk) begin
-    quad_sum <= quad_next;
+    for (int g = 0; g < GROUPS; g++)
+      quad_sum[g] <= quad_next[g];
   end
 
   always_comb begin

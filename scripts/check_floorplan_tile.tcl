@@ -1,4 +1,4 @@
-set utilization_window {50.0 58.0}
+set utilization_window {52.0 56.0}
 set orientations {R0 MY}
 set top_layer M6
 
@@ -53,17 +53,24 @@ report [expr {[llength $macros] > 0}] "[llength $macros] macros, [llength $cells
 # UTILIZATION
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
-set used_area 0.0
-foreach inst [concat $macros $cells] {
+set macro_area 0.0
+set cell_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight]}]
+}
+foreach inst $cells {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE_SPACER"} {
-    set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set utilization [expr {100.0 * $used_area / $core_area}]
+set utilization [expr {100.0 * ($macro_area + $cell_area) / $core_area}]
 lassign $utilization_window low high
 report [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "utilization %.1f %% of the core (window %.0f to %.0f %%)" $utilization $low $high]
+  [format "utilization %.1f %% of the core (target 54 %%, window %.0f to %.0f %%)" $utilization $low $high]
+puts [format "     macros %.0f um2, cells %.0f um2, core %.0f um2" [expr {$macro_area / $dbu / $dbu}] \
+  [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
 
 # MACRO ORIENTATION
 foreach inst $macros {

@@ -58,6 +58,8 @@ foreach row {north south} first {0 4} orient {R0 MX} {
     set west [[lindex $row_tiles [expr {$column - 1}]] getBBox]
     set east [[lindex $row_tiles $column] getBBox]
     set channel [expr {[$east xMin] - [$west xMax]}]
+    utl::info FLW 987 [format "Channel %.3f um in the $row row between columns %d and %d." \
+      [um $channel] [expr {$column - 1}] $column]
     if {$channel < 0 || $channel > round(10.0 * $dbu)} {
       fail [format "Channel %.3f um in the $row row between columns %d and %d, outside 0 to 10 um." \
         [um $channel] [expr {$column - 1}] $column]
@@ -78,6 +80,11 @@ if {$spine < round(40 * $dbu) || $spine > round(50 * $dbu)} {
 if {$north_x0 != $south_x0 || $north_x1 != $south_x1} {
   fail "The north and south rows do not stand one above the other."
 }
+
+# DIE EDGES
+utl::info FLW 988 [format "Tiles stand %.2f um from the west edge, %.2f um from the east, %.2f um from the north and %.2f um from the south." \
+  [um [expr {min($north_x0, $south_x0) - [$die xMin]}]] [um [expr {[$die xMax] - max($north_x1, $south_x1)}]] \
+  [um [expr {[$die yMax] - $north_y1}]] [um [expr {$south_y0 - [$die yMin]}]]]
 
 # PINS
 # Clocks, resets, ingest, APB and test inputs enter at the west end of the spine. The image stream,

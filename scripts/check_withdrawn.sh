@@ -50,6 +50,11 @@ for file in "$@"; do
       kind="layout, $cells, raw bytes"
       ;;
     *.gz)
+      if ! gzip -t "$file" 2>/dev/null; then
+        echo "FAIL $file: not a readable gzip file"
+        failed=1
+        continue
+      fi
       hits=$(zcat "$file" | grep -c "$withdrawn")
       kind="compressed text"
       ;;

@@ -1,4 +1,4 @@
-include = "signoff/sart.limits.toml"
+include = ["signoff/sart.limits.toml", "signoff/sart.power.toml"]
 design = "designs/sart.json"
 patience = 4
 

@@ -43,8 +43,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # SCAN
-# Every flop becomes a scan flop before placement, so that placed timing includes the scan mux.
+# Every flop becomes a scan flop before placement, so that placed timing includes the scan mux. The
+# top's own chains, four on clk and one on pclk, are stitched by location after global placement.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_DOMAINS = clk 32 4 pclk 36 1
 
 # MACRO PLACEMENT
 # The tiles are placed by floorplan.tcl. Rows stop 2 um short of each tile, which keeps cells off its
@@ -59,3 +62,20 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
+
+# CLOCK TREE
+# The tile clock pins get a spine branch of their own, timed against each tile's insertion delay from
+# its timing view. Timing is repaired after the SDC is read again on the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TILE_SLOW_LIB = $(TILE_VIEWS)/sart_tile_slow.lib
+export SART_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, so the flow's own drop analysis stops (PSM-0021).
+# Sign-off's ir analysis covers the grid with the kit's resistances.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

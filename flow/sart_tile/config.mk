@@ -20,8 +20,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # SCAN
-# Every flop becomes a scan flop before placement, so that placed timing includes the scan mux.
+# Every flop becomes a scan flop before placement, so that placed timing includes the scan mux. The
+# four chains are stitched by location after global placement.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_DOMAINS = clk 0 4
 
 # MACRO PLACEMENT
 # Tapcell cuts the rows 2 um around every macro, which keeps cells off the pin edges. Instance halos
@@ -39,3 +42,13 @@ export POST_PDN_TCL = $(TILE_FLOW_DIR)/pins.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# Timing is repaired after the SDC is read again on the built tree, so that port budgets follow it.
+# Hold keeps 10 ps in hand, because flat timing reads hold inside a partition a few ps worse.
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+export SART_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,233 @@
+# TILE BRANCH
+# A repeated trunk runs east along the spine from the clock pin, and one buffer in the spine at each
+# column of tiles drives the pins of its north and south tile. The columns are then padded to the
+# latest, and the branch or the register tree is delayed until each tile's registers, at the
+# insertion delay of its timing view, arrive with the top's registers at the slow corner.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set tile_net [$block findNet clk_tiles]
+set buffer [$db findMaster BUFx24_ASAP7_75t_L]
+set repeater_pitch [expr {80 * $dbu}]
+set tolerance 12e-12
+
+proc clock_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 941 "No clock arrival found on [llength $pins] pins."
+  }
+  return [expr {$sum / $count}]
+}
+
+proc new_buffer {name input output x y} {
+  upvar buffer buffer block block
+  set inst [odb::dbInst_create $block $buffer $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  upvar block block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A delay buffer goes in front of the input pin, beside its driver.
+proc add_delay_stage {term name} {
+  set feed [$term getNet]
+  set net [uplevel [list new_clock_net $name]]
+  lassign [[$term getInst] getLocation] x y
+  $term disconnect
+  uplevel [list new_buffer $name $feed $net $x $y]
+  $term connect $net
+}
+
+proc update_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Insertion delay of the tile's view, from its max_clock_tree_path arc
+set insertion ""
+foreach library $::env(TILE_SLOW_LIB) {
+  set text [read [open $library]]
+  if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $text -> value]} {
+    set insertion [expr {$value * 1e-12}]
+  }
+}
+if {$insertion eq ""} {
+  utl::error FLW 942 "No max_clock_tree_path arc in $::env(TILE_SLOW_LIB)."
+}
+
+# Columns of tile pins
+set columns [dict create]
+foreach term [$tile_net getITerms] {
+  set box [$term getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict lappend columns [expr {round(double($x) / $dbu / 20)}] $term
+}
+
+# Trunk
+set port_box [$clock_port getBBox]
+set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set core [$block getCoreArea]
+set trunk_x [expr {[$core xMin] + $dbu}]
+set east 0
+foreach term [$tile_net getITerms] {
+  set east [expr {max($east, [[$term getBBox] xMax])}]
+}
+
+set trunk [new_clock_net clk_tiles_trunk0]
+set root [new_buffer clk_tiles_root $clock_net $trunk $trunk_x $trunk_y]
+set taps [list [list $trunk_x $trunk]]
+set index 0
+while {$trunk_x < $east - $repeater_pitch / 2} {
+  set trunk_x [expr {$trunk_x + $repeater_pitch}]
+  set next [new_clock_net clk_tiles_trunk[incr index]]
+  new_buffer clk_tiles_repeater$index $trunk $next $trunk_x $trunk_y
+  set trunk $next
+  lappend taps [list $trunk_x $trunk]
+}
+
+# Column buffers, each fed from the nearest trunk tap
+set column_drivers {}
+foreach column [dict keys $columns] {
+  set terms [dict get $columns $column]
+  set x 0
+  foreach term $terms {
+    set box [$term getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set x [expr {$x / [llength $terms]}]
+  set nearest [lindex $taps 0]
+  foreach tap $taps {
+    if {abs([lindex $tap 0] - $x) < abs([lindex $nearest 0] - $x)} {
+      set nearest $tap
+    }
+  }
+  set net [new_clock_net clk_tiles_column$column]
+  foreach term $terms {
+    $term disconnect
+    $term connect $net
+  }
+  lappend column_drivers [new_buffer clk_tiles_column$column [lindex $nearest 1] $net $x $trunk_y]
+}
+odb::dbNet_destroy $tile_net
+
+# Pins for the arrivals
+proc clock_of {pin} {
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set clock ""
+  if {[$paths has_next]} {
+    regexp {^\S+ \S+ \S+ (\S+) } [[$paths next] tag] -> clock
+  }
+  $paths finish
+  return $clock
+}
+
+update_arrivals
+set register_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]
+      && [clock_of $pin] eq "clk"} {
+    lappend register_pins $pin
+  }
+}
+proc column_pins {driver} {
+  set pins {}
+  foreach term [[[$driver findITerm Y] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      lappend pins [get_pins [[$term getInst] getName]/clk]
+    }
+  }
+  return $pins
+}
+
+# Columns padded to the latest
+update_arrivals
+foreach driver $column_drivers {
+  utl::info FLW 945 [format "Column buffer %s: tiles at %.1f ps." [$driver getName] \
+    [expr {[mean_arrival [column_pins $driver]] * 1e12}]]
+}
+set stage 0
+for {set round 0} {$round < 12} {incr round} {
+  set latest 0.0
+  foreach driver $column_drivers {
+    set latest [expr {max($latest, [mean_arrival [column_pins $driver]])}]
+  }
+  set padded 0
+  foreach driver $column_drivers {
+    if {[mean_arrival [column_pins $driver]] < $latest - $tolerance} {
+      add_delay_stage [$driver findITerm A] clk_tiles_delay[incr stage]
+      set padded 1
+    }
+  }
+  if {!$padded} {
+    break
+  }
+  update_arrivals
+}
+
+# Branch against the register tree
+set tile_pins {}
+foreach driver $column_drivers {
+  lappend tile_pins {*}[column_pins $driver]
+}
+set tree_roots {}
+foreach term [$clock_net getITerms] {
+  if {[$term getInst] ne $root && [$term isInputSignal]} {
+    lappend tree_roots $term
+  }
+}
+set tiles [expr {[mean_arrival $tile_pins] + $insertion}]
+set registers [mean_arrival $register_pins]
+utl::info FLW 944 [format "Before alignment: tile registers at %.1f ps, top registers at %.1f ps." \
+  [expr {$tiles * 1e12}] [expr {$registers * 1e12}]]
+set late_tiles [expr {$tiles > $registers}]
+for {set round 0} {$round < 40 && abs($tiles - $registers) > $tolerance} {incr round} {
+  if {$late_tiles} {
+    foreach term $tree_roots {
+      add_delay_stage $term clk_tree_delay[incr stage]
+    }
+  } else {
+    add_delay_stage [$root findITerm A] clk_tiles_delay[incr stage]
+  }
+  update_arrivals
+  set tiles [expr {[mean_arrival $tile_pins] + $insertion}]
+  set registers [mean_arrival $register_pins]
+  if {($tiles > $registers) != $late_tiles} {
+    break
+  }
+}
+utl::info FLW 943 [format "Tile branch: %d delay stages, tile registers at %.1f ps (view insertion %.1f ps), top registers at %.1f ps." \
+  $stage [expr {([mean_arrival $tile_pins] + $insertion) * 1e12}] [expr {$insertion * 1e12}] \
+  [expr {[mean_arrival $register_pins] * 1e12}]]
+
+source [file join [file dirname [info script]] .. post_cts.tcl]
