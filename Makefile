@@ -59,7 +59,8 @@ $(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/scan_stitch.tcl
 	$(call orfs,sart_tile) do-place
 	$(call orfs,sart_tile) 3_place.odb.def 3_place.odb.v
 
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
+		flow/sart_tile/pre_cts.tcl flow/sart_tile/post_cts.tcl
 	$(call orfs,sart_tile) do-cts
 
 $(TILE)/5_route.odb: $(TILE)/4_cts.odb
@@ -193,8 +194,8 @@ slvt-share-case:
 	  $(OPENROAD) -no_init -exit scripts/slvt_share.tcl,$(CHECKS_DIR)/slvt_share_case.log,^FAIL sart_tile SLVT share)
 
 # FLOORPLAN CASES
-# Utilization, channels, spine and edge margins are held by the CI floorplan checks, which must fail on
-# a channel moved 2 um wider and on a tile with every other cell removed.
+# Utilization, channels, spine, edge margins and scan chains are held by the CI floorplan checks, which
+# must fail on a channel moved 2 um wider, on a tile with every other cell removed and on a broken chain.
 floorplan-figures-case:
 	mkdir -p $(CHECKS_DIR)
 	SOURCE_DB=$(TOP)/3_place.odb CASE_DB=$(CHECKS_DIR)/sart_wide_channel.odb SHIFT_UM=2 \
@@ -208,6 +209,13 @@ floorplan-figures-case:
 	  MACRO_ROWS_HALO_X=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_X) \
 	  MACRO_ROWS_HALO_Y=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_Y) \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan_tile.tcl,$(CHECKS_DIR)/floorplan_tile_case.log,^FAIL utilization)
+	SOURCE_DB=$(TILE)/3_place.odb CASE_DB=$(CHECKS_DIR)/sart_tile_broken_chain.odb \
+	  $(OPENROAD) -no_init -exit tests/cases/scan_chain_broken.tcl
+	@$(call expect_failure,ODB_FILE=$(CHECKS_DIR)/sart_tile_broken_chain.odb \
+	  MAX_ROUTING_LAYER=$(call orfs_var,sart_tile,MAX_ROUTING_LAYER) \
+	  MACRO_ROWS_HALO_X=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_X) \
+	  MACRO_ROWS_HALO_Y=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_Y) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan_tile.tcl,$(CHECKS_DIR)/floorplan_chain_case.log,^FAIL 4067 scan flops)
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics as the sign-off runs leave them, so both runs come first.
@@ -241,6 +249,25 @@ flat-timing-case:
 	  $(CHECKS_DIR)/flat_timing_case_spef.log,^FAIL.* unannotated drivers)
 	@$(call expect_failure,$(call flat_timing,slow,func,SDC_FILE=tests/cases/flat_timing_tight.sdc), \
 	  $(CHECKS_DIR)/flat_timing_case_slack.log,^FAIL.* worst setup slack)
+
+# RESET SIMULATION
+# Four-state Icarus runs from an all-unknown start, with each reset held for the minimum that the
+# interface note gives: both resets and each alone at the top, and the tile's RTL. The cases hold
+# presetn for 2 pclk edges and let the clock gates ignore reset, and each must end on an unknown output.
+RESET_SIM := $(BUILD_DIR)/reset_sim
+
+.PHONY: reset-sim reset-sim-case
+
+reset-sim:
+	scripts/reset_sim.sh
+	scripts/reset_sim.sh --tile
+
+reset-sim-case:
+	mkdir -p $(RESET_SIM)
+	@$(call expect_failure,scripts/reset_sim.sh --reset-edges 16 2, \
+	  $(RESET_SIM)/case_short_reset.log,^RESET SIM FAIL unknown output apb_pslverr)
+	@$(call expect_failure,scripts/reset_sim.sh --gate-ignores-reset, \
+	  $(RESET_SIM)/case_gate_ignores_reset.log,^RESET SIM FAIL unknown output image_data)
 
 # WITHDRAWN MACRO IN GDS
 # check_withdrawn.sh reads a layout's cell names with KLayout. The GDS exists only after the final

@@ -437,12 +437,37 @@ vertical edge.
 Clocks, reset and test
 ----------------------
 
-``clk`` enters at the west end of the spine. The top's tree runs along the
-spine to each tile's clock pin and to the top's registers, and allows for
-the insertion delay that the tile's timing model gives. The SRAM clock pins
-are clocked ahead of the registers that drive their inputs, by their own
-branch, so their 50 ps hold needs no buffers. That costs setup on the paths
-into the macros, which have about 600 ps to spare, and the read paths gain.
+``clk`` enters at the west end of the spine. The tree builder's own tree
+serves the registers and clock gates of each level, and two branches are
+built by script after it.
+
+- SRAM branch (tile). The macros' clock pins are taken off the tree before
+  it is built. After it, a delay chain at the clock pin, one buffer for
+  each row of macros and one beside each macro drive them. Each pin takes
+  25 fF, which is why every macro has its own leaf. Delay stages are added
+  until the macros' mean arrival is about 80 ps ahead of the registers'
+  mean at the slow corner, so their 50 ps hold needs no buffers (DR-13).
+  The lead stays below the macros' 196 ps minimum clock-to-output (218 ps
+  less the 10 % derate), so the read paths into registers keep their hold.
+  The branch uses the tree's own buffer, so it tracks the registers from
+  corner to corner.
+- Tile branch (top). The tree builder balances a hardened block by rules
+  of its own, and on the first try it put 2.7 ns of delay chains in front
+  of the tiles. The tiles' clock pins are therefore also taken off the
+  tree. After it, a trunk with a repeater every 80 um runs east along the
+  spine, and one buffer in the spine at each column drives the north and
+  south tile. The columns are padded with delay stages to the latest one.
+  Then delay stages go in front of the branch or in front of the register
+  tree until the tiles' registers, at the insertion delay of the tile's
+  slow view, arrive with the top's registers.
+
+The SDC is read again once the tree exists, so that the port budgets count
+from the registers' mean clock arrival, and timing is repaired after that.
+A clock gate is never enabled straight from a tile pin. Its own branch
+clocks it ahead of the registers, so such an enable loses that much of the
+port budget (149 ps on the reciprocal strobe in the first tree). The tile's
+configuration and reciprocal input registers therefore load every cycle
+and are read under their registered strobe.
 
 ``rst_n`` and ``presetn`` are synchronized in their own domains, and every
 flop has a synchronous reset or none, because no ASAP7 scan flop has an
@@ -450,8 +475,40 @@ asynchronous one. The top passes a registered reset to each tile. Each
 domain also has a synchronized copy of the other domain's reset. The
 clock-gate wrapper forces its gate open while its domain's reset is
 asserted, so the reset reaches the flops behind every gate. Clock gates are
-ICG cells with their test enable on ``scan_en``. Every flop is on a scan
-chain of one clock domain.
+ICG cells with their test enable on ``scan_en``.
+
+Every flop is on a scan chain of one clock domain, so no chain needs a
+lockup latch. Flops become scan flops before placement, and the chains are
+stitched by location after global placement. A domain's flops are cut into
+horizontal stripes of equal count, one for each chain, and each chain runs
+west to east through 4 um columns, up one and down the next. A
+synchronizer's first stage is always followed by its own second stage, so
+no chain ends on it. ASAP7's scan flop has only QN, so every chain inverts
+once a flop.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Ports
+   * - ``sart_tile``
+     - 4, about 1,017 flops each
+     - ``clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``sart``, tiles
+     - 32 (tile i, chain j is chain 4 i + j)
+     - ``clk``
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+   * - ``sart``, own
+     - 4, about 1,625 flops each
+     - ``clk``
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+   * - ``sart``, own
+     - 1, 75 flops
+     - ``pclk``
+     - ``scan_in[36]``, ``scan_out[36]``
 
 Power
 -----

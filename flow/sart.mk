@@ -1,4 +1,4 @@
-.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-route top-final top-ir-early top-picture check-floorplan-top clean-top
+.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-route top-final top-ir-early top-picture tile-picture check-floorplan-top clean-top
 
 # TOP
 # The top reads the tile as a hardened macro: the abstract and the timing views that the partition flow
@@ -32,7 +32,8 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/scan_stitch.tcl
 	$(top_orfs) do-place
 	$(top_orfs) 3_place.odb.v
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
+		flow/sart/pre_cts.tcl flow/sart/post_cts.tcl
 	$(top_orfs) do-cts
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb
@@ -63,10 +64,17 @@ top-ir-early: top-bumps flow/sart/ir_early.tcl
 	  TYPICAL_LIBS="$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)" \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit -log $(TOP_POWER)/ir_early.log flow/sart/ir_early.tcl
 
-# PICTURE
-top-picture: $(TOP)/3_place.odb flow/sart/picture.tcl
-	PLACED_DB=$(TOP)/3_place.odb PICTURE=$(BUILD_DIR)/sart/sart_placed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit flow/sart/picture.tcl
+# PICTURES
+# The routed layout of each level, for the run records.
+PICTURE_DIR := $(BUILD_DIR)/pictures
+picture = mkdir -p $(PICTURE_DIR); LAYOUT_DB=$(1) PICTURE=$(PICTURE_DIR)/$(2) PICTURE_UM_PER_PIXEL=$(3) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+top-picture: $(TOP)/6_final.odb flow/picture.tcl
+	$(call picture,$<,sart_routed.png,0.5)
+
+tile-picture: $(TILE)/6_final.odb flow/picture.tcl
+	$(call picture,$<,sart_tile_routed.png,0.15)
 
 # CHECKS
 check-floorplan-top: $(TOP)/3_place.odb

@@ -33,12 +33,14 @@ module sart_carry_save_product #(
   int               groups;
 
   always_comb begin
-    level = row;
+    for (int r = 0; r < ROWS; r++)
+      level[r] = row[r];
     count = ROWS;
     for (int pass = 0; pass < ROWS; pass++) begin
       if (count > 2) begin
         groups = count / 3;
-        next   = level;
+        for (int r = 0; r < ROWS; r++)
+          next[r] = level[r];
         for (int g = 0; g < ROWS / 3; g++) begin
           if (g < groups) begin
             next[2*g]   = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
@@ -50,7 +52,8 @@ module sart_carry_save_product #(
           if (r >= 3 * groups && r < count)
             next[r - groups] = level[r];
         end
-        level = next;
+        for (int r = 0; r < ROWS; r++)
+          level[r] = next[r];
         count = count - groups;
       end
     end

@@ -169,6 +169,15 @@ foreach net [$block getNets] {
 }
 conclude "no pin or grid shape above $top_layer"
 
+# SCAN CHAINS
+# Four chains of the tile's own, each from scan_in to scan_out of its index.
+source [file join [file dirname [info script]] scan_chains.tcl]
+lassign [check_chains 4 {}] problems summary
+foreach problem $problems {
+  offend $problem
+}
+conclude $summary
+
 if {$failures > 0} {
   puts "check_floorplan_tile: $failures failures"
   exit 1

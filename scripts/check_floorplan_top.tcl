@@ -173,6 +173,21 @@ utl::info FLW 984 [format "Spine rows %.0f um2, placed cells %.0f um2, utilizati
   [expr {$spine_area / double($dbu * $dbu)}] [expr {$cell_area / double($dbu * $dbu)}] \
   [expr {100.0 * $cell_area / $spine_area}]]
 
+# SCAN CHAINS
+# Five chains of the top's own (32 to 36), and tile i's chain j as the top's chain 4 i + j.
+source [file join [file dirname [info script]] scan_chains.tcl]
+set through_tiles {}
+for {set tile 0} {$tile < 8} {incr tile} {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    lappend through_tiles [list [expr {4 * $tile + $chain}] "u_tile\\\[$tile\\\]" $chain]
+  }
+}
+lassign [check_chains 5 $through_tiles] problems summary
+foreach problem [lrange $problems 0 9] {
+  fail $problem
+}
+utl::info FLW 989 "Scan chains: $summary, [llength $problems] problems."
+
 if {$failures ne {}} {
   utl::error FLW 985 "Floorplan check failed: [llength $failures] findings."
 }

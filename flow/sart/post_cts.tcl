@@ -13,34 +13,7 @@ set buffer [$db findMaster BUFx24_ASAP7_75t_L]
 set repeater_pitch [expr {80 * $dbu}]
 set tolerance 12e-12
 
-proc clock_arrival {pin} {
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set arrival [[$paths next] arrival]
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [clock_arrival $pin]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 941 "No clock arrival found on [llength $pins] pins."
-  }
-  return [expr {$sum / $count}]
-}
+source [file join [file dirname [info script]] .. clock_arrival.tcl]
 
 proc new_buffer {name input output x y} {
   upvar buffer buffer block block

@@ -11,34 +11,7 @@ set sram_net [$block findNet clk_sram]
 set buffer [$db findMaster BUFx24_ASAP7_75t_L]
 set sram_lead 80e-12
 
-proc clock_arrival {pin} {
-  set latest ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set arrival [[$paths next] arrival]
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  $paths finish
-  return $latest
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    set arrival [clock_arrival $pin]
-    if {$arrival ne ""} {
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 931 "No clock arrival found on [llength $pins] pins."
-  }
-  return [expr {$sum / $count}]
-}
+source [file join [file dirname [info script]] .. clock_arrival.tcl]
 
 proc place_buffer {inst x y} {
   $inst setLocation $x $y

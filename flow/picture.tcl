@@ -1,7 +1,7 @@
-read_db $::env(PLACED_DB)
+read_db $::env(LAYOUT_DB)
 
 # PLACEMENT VIEW
-# Tiles, cells and pins without the power grid, drawn by the GUI without a window.
+# Macros, cells, pins and signal wires without the power grid, drawn by the GUI without a window.
 gui::show {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
@@ -13,5 +13,5 @@ gui::show {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::fit
-  save_image -resolution 0.5 $::env(PICTURE)
+  save_image -resolution $::env(PICTURE_UM_PER_PIXEL) $::env(PICTURE)
 } false

@@ -1,0 +1,31 @@
+# CLOCK ARRIVALS
+# The latest arrival of a rising clock edge at a pin, over every corner loaded, and the mean of those
+# over a list of pins. The timing graph must be up to date (sta::worst_slack_cmd).
+proc clock_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 931 "No clock arrival found on [llength $pins] pins."
+  }
+  return [expr {$sum / $count}]
+}
