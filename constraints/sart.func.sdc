@@ -107,3 +107,10 @@ set_input_delay {*}$apb_outside -max [expr {$pclk_period / 4}] [get_ports {scan_
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$apb_outside -max [expr {$pclk_period / 4}] [get_ports {scan_out[36]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
+
+# With scan_en at 0 every scan flop takes D, so nothing from scan_in reaches a register and scan_out
+# carries no data in this mode. The floorplan checks trace every chain, so scan_in reaches only SI pins
+# and scan_out only a chain's last flop. Their setup paths are false here, and shift times them at
+# 10 ns. Hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

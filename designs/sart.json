@@ -5,6 +5,7 @@
     "rtl/sart_clock_gate.sv",
     "rtl/sart_sync.sv",
     "rtl/sart_reset_sync.sv",
+    "rtl/sart_reset_copy.sv",
     "rtl/sart_sram_pair.sv",
     "rtl/sart_ray_bank.sv",
     "rtl/sart_image_store.sv",

@@ -33,6 +33,7 @@
   "bench": {
     "top": "sart_tb",
     "files": [
+      "rtl/sart_reset_copy.sv",
       "rtl/sart_ingest.sv",
       "rtl/sart_decoder.sv",
       "rtl/sart_sequencer.sv",

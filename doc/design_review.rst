@@ -73,7 +73,8 @@ design file.
      - The clock-gate wrapper forces the gate open during its domain's
        reset, and the minimum reset lengths count the latch cycle.
      - bench runs from random register state; the four-state reset
-       simulation and gate-level simulation are not run yet
+       simulation (``make reset-sim``: both resets and each alone at the
+       top, the tile's RTL), which fails when the gate model ignores reset
    * - 8
      - A 16-bit sample cannot hold a ray sum above 65,535 at the slice
        sum's LSB.
@@ -113,8 +114,8 @@ design file.
      - low
      - An early macro clock eases hold into the macro and costs setup on
        the paths into it.
-     - setup slack of the macro input paths after the clock tree (not yet
-       built)
+     - the tile's SRAM branch, calibrated 80 ps ahead of the registers
+       (run r07); setup slack of the macro input paths in sign-off timing
    * - 14
      - With only eight reciprocal address bits the tile chooses the buffer
        from its own swap state, so subset 1's reciprocals overwrite subset

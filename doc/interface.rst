@@ -34,11 +34,11 @@ Clocks and resets
 
 Each reset must be held low for at least 16 ``clk`` cycles and at least 4
 ``pclk`` cycles, with both clocks running. This covers the two-stage reset
-synchronizer, the registered reset copy that each tile receives, the latch
-cycle of the clock gates and the synchronizer through which the other domain
-sees the reset. The first access after a reset may come in the first cycle
+synchronizer, the registered reset copy that each unit and each tile
+receives, the latch cycle of the clock gates and the synchronizer through
+which the other domain sees the reset. The first access after a reset may come in the first cycle
 after the reset is released at the pin. It is answered once the
-synchronized reset has ended inside, two or three cycles later, so an access
+synchronized reset has ended inside, three or four cycles later, so an access
 in that window waits (APB) or is not accepted (ingest ready stays low).
 
 A reset of one domain alone does the following.

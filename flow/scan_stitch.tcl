@@ -59,7 +59,10 @@ foreach inst [$block getInsts] {
 
 # ORDER
 # A domain's flops are cut into horizontal stripes of equal count, one a chain, from south to north.
-# Each chain runs west to east in columns 4 um wide, up one column and down the next.
+# Inside a stripe the flops behind one clock gate follow each other, because the tree builder balances
+# gated branches against each other only coarsely, and every step between two branches is a hold path
+# across their skew. The groups go west to east by their mean x, and each group runs in columns 4 um
+# wide, up one column and down the next.
 set column_width [expr {4 * $dbu}]
 
 proc centre {inst} {
@@ -68,16 +71,29 @@ proc centre {inst} {
 }
 
 proc stripe_order {flops column_width} {
-  set keyed {}
+  set groups [dict create]
   foreach inst $flops {
-    lassign [centre $inst] x y
-    set column [expr {$x / $column_width}]
-    set key [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $key $inst]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [centre $inst] 0]
+    }
+    lappend ranked [list [expr {$sum / [llength $members]}] $clock]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach group [lsort -integer -index 0 $ranked] {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $group 1]] {
+      lassign [centre $inst] x y
+      set column [expr {$x / $column_width}]
+      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend ordered [lindex $item 2]
+    }
   }
   return $ordered
 }
@@ -112,6 +128,18 @@ proc synchronizer_partners {flops} {
 }
 
 # STITCH
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+# A port buffer goes on the core's edge nearest its pin, and legalization places it on a row.
+proc place_beside_port {inst port} {
+  set core [[ord::get_db_block] getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tclock\tlength\tfirst\tlast"
 
@@ -155,11 +183,17 @@ foreach {port first_chain chain_count} $::env(SCAN_DOMAINS) {
       utl::error FLW 923 "Chain $index has no scan_in or scan_out port."
     }
 
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-      $scan_in connect $previous
+    # Each scan port gets a buffer of its own, as every other port has.
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_in connect $port_net
     }
+    set previous [odb::dbNet_create $block scannet_in$index]
+    set buffer [odb::dbInst_create $block $port_buffer scanbuf_in$index]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous
+    place_beside_port $buffer $scan_in
     foreach inst $chain {
       set si [$inst findITerm SI]
       $si disconnect
@@ -192,7 +226,12 @@ foreach {port first_chain chain_count} $::env(SCAN_DOMAINS) {
         odb::dbNet_destroy $tied
       }
     }
-    $scan_out connect $previous
+    set port_net [odb::dbNet_create $block scannet_out$index]
+    set buffer [odb::dbInst_create $block $port_buffer scanbuf_out$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    place_beside_port $buffer $scan_out
 
     puts $report "$index\t$port\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
     utl::info FLW 924 "Scan chain $index ($port): [llength $chain] flops."

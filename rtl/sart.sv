@@ -45,6 +45,12 @@ module sart
   logic                clk_rst_n_in_pclk;
   logic                pclk_rst_n_in_clk;
   logic [TILES-1:0]    tile_rst_n;
+  logic                ingest_rst_n;
+  logic                decoder_rst_n;
+  logic                sequencer_rst_n;
+  logic                spine_rst_n;
+  logic                residual_rst_n;
+  logic                image_rst_n;
 
   // CONTROL
   logic                cmd_req;
@@ -157,9 +163,18 @@ module sart
     .rst_n_out (pclk_rst_n_in_clk)
   );
 
-  // TILE RESETS
-  always_ff @(posedge clk) begin
-    tile_rst_n <= {TILES{clk_rst_n}};
+  // RESET COPIES
+  // The spine is too long for one reset flop to reach every register in a cycle, so each unit and
+  // each tile gets a registered copy of its own, placed beside it.
+  sart_reset_copy u_ingest_reset    (.clk (clk), .rst_n_in (clk_rst_n), .rst_n_out (ingest_rst_n));
+  sart_reset_copy u_decoder_reset   (.clk (clk), .rst_n_in (clk_rst_n), .rst_n_out (decoder_rst_n));
+  sart_reset_copy u_sequencer_reset (.clk (clk), .rst_n_in (clk_rst_n), .rst_n_out (sequencer_rst_n));
+  sart_reset_copy u_spine_reset     (.clk (clk), .rst_n_in (clk_rst_n), .rst_n_out (spine_rst_n));
+  sart_reset_copy u_residual_reset  (.clk (clk), .rst_n_in (clk_rst_n), .rst_n_out (residual_rst_n));
+  sart_reset_copy u_image_reset     (.clk (clk), .rst_n_in (clk_rst_n), .rst_n_out (image_rst_n));
+
+  for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
+    sart_reset_copy u_copy (.clk (clk), .rst_n_in (clk_rst_n), .rst_n_out (tile_rst_n[t]));
   end
 
   // APB AND HANDSHAKES
@@ -221,7 +236,7 @@ module sart
   // INGEST AND DECODER
   sart_ingest u_ingest (
     .clk           (clk),
-    .rst_n         (clk_rst_n),
+    .rst_n         (ingest_rst_n),
     .scan_en       (scan_en),
     .ingest_valid  (ingest_valid),
     .ingest_ready  (ingest_ready),
@@ -242,7 +257,7 @@ module sart
     .SAMPLE_CREDITS (SAMPLE_QUEUE_DEPTH)
   ) u_decoder (
     .clk               (clk),
-    .rst_n             (clk_rst_n),
+    .rst_n             (decoder_rst_n),
     .scan_en           (scan_en),
     .start             (start),
     .subsets           (subsets),
@@ -281,7 +296,7 @@ module sart
     .IMAGE_CREDITS (IMAGE_QUEUE_DEPTH)
   ) u_sequencer (
     .clk               (clk),
-    .rst_n             (clk_rst_n),
+    .rst_n             (sequencer_rst_n),
     .start             (start),
     .subsets           (subsets),
     .iterations        (iterations),
@@ -311,7 +326,7 @@ module sart
   // ROUND TRIP
   sart_spine_sum u_spine_sum (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
+    .rst_n       (spine_rst_n),
     .scan_en     (scan_en),
     .column_load (column_load),
     .pair_load   (pair_load),
@@ -324,7 +339,7 @@ module sart
     .QUEUE_DEPTH (SAMPLE_QUEUE_DEPTH)
   ) u_residual (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (residual_rst_n),
     .scan_en         (scan_en),
     .bin_issue       (bin_issue),
     .samples_waiting (samples_waiting),
@@ -345,7 +360,7 @@ module sart
     .QUEUE_DEPTH (IMAGE_QUEUE_DEPTH)
   ) u_image_out (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
+    .rst_n       (image_rst_n),
     .scan_en     (scan_en),
     .read_issue  (image_read),
     .read_index  (image_index),

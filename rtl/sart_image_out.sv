@@ -49,7 +49,6 @@ module sart_image_out
   logic [QUEUE_DEPTH-1:0]    entry_clk;
 
   logic                      load;
-  logic                      output_clk;
   logic                      out_valid;
   logic                      out_last;
   logic [127:0]              out_data;
@@ -176,16 +175,12 @@ module sart_image_out
   end
 
   // OUTPUT REGISTERS
-  sart_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (load),
-    .reset     (!rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    out_data <= head_data;
+  // The output register takes an enable, not a clock gate: load depends on image_ready, and a gate
+  // clocked ahead of the registers by its own branch would lose that much of the port budget. It
+  // also loads during reset, when the head reads zero, as the other gated registers do.
+  always_ff @(posedge clk) begin
+    if (load || !rst_n)
+      out_data <= head_data;
   end
 
   always_ff @(posedge clk) begin

@@ -65,13 +65,17 @@ export PLACE_DENSITY = 0.50
 
 # CLOCK TREE
 # The tile clock pins get a spine branch of their own, timed against each tile's insertion delay from
-# its timing view. Timing is repaired after the SDC is read again on the built tree.
+# its timing view. Timing is repaired after the SDC is read again on the built tree, with the
+# partition's margins.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TILE_SLOW_LIB = $(TILE_VIEWS)/sart_tile_slow.lib
 export SART_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # FINAL REPORT

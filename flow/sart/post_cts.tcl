@@ -35,10 +35,10 @@ proc new_clock_net {name} {
 # A delay buffer goes in front of the input pin, beside its driver.
 proc add_delay_stage {term name} {
   set feed [$term getNet]
-  set net [uplevel [list new_clock_net $name]]
+  set net [uplevel [list new_clock_net clknet_$name]]
   lassign [[$term getInst] getLocation] x y
   $term disconnect
-  uplevel [list new_buffer $name $feed $net $x $y]
+  uplevel [list new_buffer clkbuf_$name $feed $net $x $y]
   $term connect $net
 }
 
@@ -77,14 +77,14 @@ foreach term [$tile_net getITerms] {
   set east [expr {max($east, [[$term getBBox] xMax])}]
 }
 
-set trunk [new_clock_net clk_tiles_trunk0]
-set root [new_buffer clk_tiles_root $clock_net $trunk $trunk_x $trunk_y]
+set trunk [new_clock_net clknet_tiles_trunk0]
+set root [new_buffer clkbuf_tiles_root $clock_net $trunk $trunk_x $trunk_y]
 set taps [list [list $trunk_x $trunk]]
 set index 0
 while {$trunk_x < $east - $repeater_pitch / 2} {
   set trunk_x [expr {$trunk_x + $repeater_pitch}]
-  set next [new_clock_net clk_tiles_trunk[incr index]]
-  new_buffer clk_tiles_repeater$index $trunk $next $trunk_x $trunk_y
+  set next [new_clock_net clknet_tiles_trunk[incr index]]
+  new_buffer clkbuf_tiles_repeater$index $trunk $next $trunk_x $trunk_y
   set trunk $next
   lappend taps [list $trunk_x $trunk]
 }
@@ -105,12 +105,12 @@ foreach column [dict keys $columns] {
       set nearest $tap
     }
   }
-  set net [new_clock_net clk_tiles_column$column]
+  set net [new_clock_net clknet_tiles_column$column]
   foreach term $terms {
     $term disconnect
     $term connect $net
   }
-  lappend column_drivers [new_buffer clk_tiles_column$column [lindex $nearest 1] $net $x $trunk_y]
+  lappend column_drivers [new_buffer clkbuf_tiles_column$column [lindex $nearest 1] $net $x $trunk_y]
 }
 odb::dbNet_destroy $tile_net
 
@@ -158,7 +158,7 @@ for {set round 0} {$round < 12} {incr round} {
   set padded 0
   foreach driver $column_drivers {
     if {[mean_arrival [column_pins $driver]] < $latest - $tolerance} {
-      add_delay_stage [$driver findITerm A] clk_tiles_delay[incr stage]
+      add_delay_stage [$driver findITerm A] tiles_delay[incr stage]
       set padded 1
     }
   }
@@ -187,10 +187,10 @@ set late_tiles [expr {$tiles > $registers}]
 for {set round 0} {$round < 40 && abs($tiles - $registers) > $tolerance} {incr round} {
   if {$late_tiles} {
     foreach term $tree_roots {
-      add_delay_stage $term clk_tree_delay[incr stage]
+      add_delay_stage $term tree_delay[incr stage]
     }
   } else {
-    add_delay_stage [$root findITerm A] clk_tiles_delay[incr stage]
+    add_delay_stage [$root findITerm A] tiles_delay[incr stage]
   }
   update_arrivals
   set tiles [expr {[mean_arrival $tile_pins] + $insertion}]

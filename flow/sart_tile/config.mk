@@ -45,10 +45,15 @@ export PLACE_DENSITY = 0.60
 
 # CLOCK TREE
 # Timing is repaired after the SDC is read again on the built tree, so that port budgets follow it.
-# Hold keeps 10 ps in hand, because flat timing reads hold inside a partition a few ps worse.
+# Repair keeps margins in hand: the first routed tile read 12 ps worse hold at FF and 2 ps worse setup
+# in sign-off's extraction than the flow's estimate, and flat timing reads hold inside a partition a
+# few ps worse again. The slew and capacitance limits keep 20 % for the routed wires.
 export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 export SART_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1

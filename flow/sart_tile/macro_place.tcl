@@ -59,6 +59,11 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set memory_height [expr {[[[$block findInst [lindex $image_banks 0]] getMaster] getHeight] / double($dbu)}]
 set port_band 6.48
 
+# The reciprocal macros have M4 pins on their bottom edge, which stood too close to the image macros'
+# obstructions when the two rows abutted (four spacing markers after routing). The rows are 1.08 um
+# apart.
+set row_gap 1.08
+
 place_row $ray_banks [expr {$core_bottom + $port_band}]
 place_row $recip_banks [expr {$core_top - $memory_height}]
-place_row $image_banks [expr {$core_top - 2 * $memory_height}]
+place_row $image_banks [expr {$core_top - 2 * $memory_height - $row_gap}]

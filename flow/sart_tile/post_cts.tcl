@@ -54,34 +54,34 @@ set pin_box [[$block findBTerm clk] getBBox]
 set clock_x [$pin_box xMin]
 set clock_y [expr {[[$block getCoreArea] yMin] + $dbu}]
 
-set trunk [odb::dbNet_create $block clk_sram_trunk]
+set trunk [odb::dbNet_create $block clknet_sram_trunk]
 $trunk setSigType CLOCK
-set root [odb::dbInst_create $block $buffer clk_sram_root]
+set root [odb::dbInst_create $block $buffer clkbuf_sram_root]
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $trunk
 place_buffer $root $clock_x $clock_y
 
 set leaf 0
 foreach row [dict keys $rows] {
-  set row_net [odb::dbNet_create $block clk_sram_row$row]
+  set row_net [odb::dbNet_create $block clknet_sram_row$row]
   $row_net setSigType CLOCK
   set row_terms {}
   foreach inst [dict get $rows $row] {
     set terms [clock_terms $inst $sram_net]
     lappend row_terms {*}$terms
-    set leaf_net [odb::dbNet_create $block clk_sram_leaf$leaf]
+    set leaf_net [odb::dbNet_create $block clknet_sram_leaf$leaf]
     $leaf_net setSigType CLOCK
     foreach term $terms {
       $term disconnect
       $term connect $leaf_net
     }
-    set driver [odb::dbInst_create $block $buffer clk_sram_leaf$leaf]
+    set driver [odb::dbInst_create $block $buffer clkbuf_sram_leaf$leaf]
     [$driver findITerm A] connect $row_net
     [$driver findITerm Y] connect $leaf_net
     place_buffer $driver {*}[centre_of $terms]
     incr leaf
   }
-  set driver [odb::dbInst_create $block $buffer clk_sram_row$row]
+  set driver [odb::dbInst_create $block $buffer clkbuf_sram_row$row]
   [$driver findITerm A] connect $trunk
   [$driver findITerm Y] connect $row_net
   place_buffer $driver {*}[centre_of [$row_net getITerms]]
@@ -98,7 +98,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 foreach term [$block getITerms] {
-  if {[[[$term getInst] getMaster] isBlock] && [string match clk_sram_leaf* [[$term getNet] getName]]} {
+  if {[[[$term getInst] getMaster] isBlock] && [string match clknet_sram_leaf* [[$term getNet] getName]]} {
     lappend sram_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
   }
 }
@@ -111,9 +111,9 @@ set first_mean $sram_mean
 set stages 0
 set root_input [$root findITerm A]
 while {$sram_mean < $target - 12e-12 && $stages < 20} {
-  set net [odb::dbNet_create $block clk_sram_delay$stages]
+  set net [odb::dbNet_create $block clknet_sram_delay$stages]
   $net setSigType CLOCK
-  set delay [odb::dbInst_create $block $buffer clk_sram_delay$stages]
+  set delay [odb::dbInst_create $block $buffer clkbuf_sram_delay$stages]
   set feed [$root_input getNet]
   $root_input disconnect
   [$delay findITerm A] connect $feed
