@@ -74,7 +74,7 @@ top-picture: $(TOP)/6_final.odb flow/picture.tcl
 	$(call picture,$<,sart_routed.png,0.5)
 
 tile-picture: $(TILE)/6_final.odb flow/picture.tcl
-	$(call picture,$<,sart_tile_routed.png,0.15)
+	$(call picture,$<,sart_tile_routed.png,0.3)
 
 # CHECKS
 check-floorplan-top: $(TOP)/3_place.odb

@@ -50,3 +50,9 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's reset arrives registered from the top and has no synchronizer to bypass, so test_mode is read only at the top; the pin stays for the tile interface"

@@ -66,13 +66,14 @@ export PLACE_DENSITY = 0.50
 # CLOCK TREE
 # The tile clock pins get a spine branch of their own, timed against each tile's insertion delay from
 # its timing view. Timing is repaired after the SDC is read again on the built tree, with the
-# partition's margins.
+# partition's setup, slew and capacitance margins. Hold keeps 10 ps: at 20 ps the tree stage added
+# 6,250 buffers and still left 62 ps on the ingest inputs.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TILE_SLOW_LIB = $(TILE_VIEWS)/sart_tile_slow.lib
 export SART_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
