@@ -223,11 +223,13 @@ floorplan-figures-case:
 FLAT_DIR ?= $(BUILD_DIR)/signoff
 FLAT_LIBS_slow = $(call orfs_var,sart_tile,SLOW_LIB_FILES)
 FLAT_LIBS_fast = $(call orfs_var,sart_tile,FAST_LIB_FILES)
+FLAT_SPEF_slow = SS
+FLAT_SPEF_fast = FF
 
 # $(call flat_timing,CORNER,MODE,OVERRIDES)
 flat_timing = CORNER=$(1) MODE=$(2) SDC_FILE=constraints/sart.$(2).sdc LIB_FILES='$(FLAT_LIBS_$(1))' \
 	TOP_NETLIST=$(FLAT_DIR)/sart/layout/final.v TILE_NETLIST=$(FLAT_DIR)/sart_tile/layout/final.v \
-	TOP_SPEF=$(FLAT_DIR)/sart/parasitics/$(1).spef TILE_SPEF=$(FLAT_DIR)/sart_tile/parasitics/$(1).spef \
+	TOP_SPEF=$(FLAT_DIR)/sart/parasitics/$(FLAT_SPEF_$(1)).spef TILE_SPEF=$(FLAT_DIR)/sart_tile/parasitics/$(FLAT_SPEF_$(1)).spef \
 	$(3) $(STA) -no_init -exit scripts/flat_timing.tcl
 
 flat-timing:
@@ -245,7 +247,7 @@ flat-timing-case:
 	@$(call expect_failure,$(call flat_timing,slow,func, \
 	  LIB_FILES='$(filter-out %/fakeram_256x64.lib %/fakeregfile_128x64.lib,$(FLAT_LIBS_slow))'), \
 	  $(CHECKS_DIR)/flat_timing_case_liberty.log,^FAIL.* unlinked cells)
-	@$(call expect_failure,$(call flat_timing,slow,func,TILE_SPEF=$(FLAT_DIR)/sart/parasitics/slow.spef), \
+	@$(call expect_failure,$(call flat_timing,slow,func,TILE_SPEF=$(FLAT_DIR)/sart/parasitics/SS.spef), \
 	  $(CHECKS_DIR)/flat_timing_case_spef.log,^FAIL.* unannotated drivers)
 	@$(call expect_failure,$(call flat_timing,slow,func,SDC_FILE=tests/cases/flat_timing_tight.sdc), \
 	  $(CHECKS_DIR)/flat_timing_case_slack.log,^FAIL.* worst setup slack)
@@ -320,9 +322,10 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-# Function at both levels, then the partition through placement with its
-# floorplan and early constraint checks, and the top's early checks on its
-# synthesized netlist. signoff ends with exit 0 when every failure is pending.
+# Function at both levels with the four-state reset simulation, then the
+# partition through placement with its floorplan, scan-shift and early
+# constraint checks, and the top's early checks on its synthesized netlist.
+# signoff ends with exit 0 when every failure is pending.
 SIGNOFF ?= signoff
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -330,13 +333,14 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 test: test-function test-tile test-top
 
-test-function:
+test-function: reset-sim reset-sim-case
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/sart_tile.toml --only $(FUNCTION_CHECKS)
 	$(SIGNOFF) run signoff/sart.toml --only $(FUNCTION_CHECKS)
 
 test-tile: tile-place check-withdrawn check-withdrawn-case check-floorplan-tile
 	$(SIGNOFF) run signoff/sart_tile.toml --early $(TILE)/3_place.odb
+	$(MAKE) scan-shift-tile scan-shift-case SCAN_NETLIST=3_place.odb.v
 
 test-top:
 	$(MAKE) TILE_VIEW_STAGE=3_place tile-views

@@ -96,7 +96,8 @@ design file.
      - Bumps modelled as the points under their pads, pitch and straps
        sized from the power, share 0.6 % in the tile and 1.9 % in the top.
      - early IR run on the top floorplan (run r06, 1.81 %); sign-off
-       ``ir`` at both levels not yet run
+       ``ir``: tile 0.43 % (run r09), top 0.84 % at the bump points (run
+       r10)
    * - 11
      - A 28 x 16 reciprocal product in one cycle is about 1 ns at SS.
      - medium
@@ -130,7 +131,8 @@ design file.
      - high
      - Sign-off counts a hardened block at its own run's power. The first
        full top run must show the tiles' power in its report.
-     - sign-off ``power`` and ``ir`` at the top (not yet run)
+     - sign-off ``power`` at the top counts each tile with the 107.8 mW
+       of its own run, 868.7 mW in all, and ``ir`` reads 0.84 % (run r10)
    * - 16
      - ``presetn`` alone in mid-run changes the counts and relaxation
        factor that the engine uses.

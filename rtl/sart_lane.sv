@@ -312,6 +312,7 @@ module sart_lane
 
   sart_ray_bank u_bank (
     .clk           (clk),
+    .reset         (reset),
     .read_enable   (bank_read),
     .read_address  (bank_address),
     .read_data     (bank_data),

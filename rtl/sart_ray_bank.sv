@@ -1,6 +1,7 @@
 // Ray bank of one lane on the 128 x 64 two-port register file.
 module sart_ray_bank (
   input  logic        clk,
+  input  logic        reset,                           // synchronized, active high; checks only
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -33,8 +34,18 @@ module sart_ray_bank (
     previous_address <= read_address;
   end
 
+  // The check is armed by the first reset. Before it the lane runs on whatever state power-up left,
+  // which an all-ones start makes busy. The two bits start in neither all-zeros nor all-ones state
+  // armed, and drive nothing, so synthesis removes them.
+  logic [1:0] armed;
+
   always_ff @(posedge clk) begin
-    if (write_enable) begin
+    if (reset)
+      armed <= 2'b10;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable && armed == 2'b10) begin
       assert (!(read_enable && read_address == write_address));
       assert (!(previous_read && previous_address == write_address));
     end

@@ -90,3 +90,43 @@ on its typical-only Liberty and is an estimate.
      - 
      - 
      - VDD 1.81 %, VSS 1.66 % (share 1.9 %)
+   * - r07
+     - tile
+     - 5cada33
+     - clock tree, stock then SRAM branch
+     - -99.7, then +0.46
+     - 
+     - 5,752, then 3,245 hold buffers
+     - not routed
+     - not routed
+     - 
+   * - r08
+     - tile
+     - 5cada33
+     - GDS, first route
+     - -1.9 (sign-off)
+     - -1.9
+     - -12.3 ps at FF (sign-off)
+     - 0
+     - 4 M4 spacing
+     - 57 %
+   * - r09
+     - tile
+     - 8a6aaf7
+     - GDS, sign-off
+     - +24.2 (sign-off)
+     - 0
+     - +6.2 ps at FF (sign-off)
+     - 0
+     - 0
+     - 57.3 % routed, 4,391 um2 of cells
+   * - r10
+     - top
+     - working tree after fc1422f, tile views of r09
+     - GDS, sign-off
+     - -61.6 (sign-off)
+     - -5,536
+     - -78.5 ps at FF, 132 endpoints (sign-off)
+     - 0
+     - 0
+     - 209,467 um2 die, 223,377 cells in all

@@ -38,6 +38,43 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, each synchronized in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cmd_req", "u_apb.status_ack", "u_control_sync.cmd_ack", "u_control_sync.status_req"]
+reason = "the four-phase command and status handshakes, each level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset.synced", "u_pclk_reset.synced"]
+reason = "each domain's synchronized reset, synchronized again in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cmd_start", "u_apb.subsets", "u_apb.iterations", "u_apb.relax"]
+reason = "command and configuration, held while the request is high and taken in clk only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_sync.status_q", "u_control_sync.cmd_accepted", "u_control_sync.cmd_toggle"]
+reason = "status and the command's answer, held while the status request or acknowledge is high and taken in pclk only under its synchronized level"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data: with scan_en at 0 no SI is selected, so nothing from scan_in reaches a register in func; shift times it at 10 ns"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers are words with at most 8 writable bits; a transfer is decoded when PSEL is first seen, because address and data hold from the setup phase through the access phase, and PREADY is registered, so PENABLE is not needed"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits of the register map that are 0 in every register, the identity word included"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
