@@ -74,3 +74,25 @@ What sign-off found
 
 All figures through the SRAMs rest on their typical-only Liberty, and the
 power and IR drop on the Liberty's macro power, so those are estimates.
+
+The second run, on the same layout with those entries and the armed
+assertion (the tile's own run passing again first):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sart (not signed off): 26 passed; failed: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+It started before ``signoff/pending`` held the four remaining misses, so
+its verdict is FAIL and not OPEN. Flat timing on both final netlists with
+their SPEF (``make flat-timing``) fails too:
+
+.. code-block:: text
+
+   FAIL sart func slow: worst setup slack -76.6 ps, 174 violating endpoints
+   FAIL sart func slow: worst hold slack -44.1 ps, 101 violating endpoints
+   FAIL sart func fast: worst hold slack -69.7 ps, 132 violating endpoints
+   FAIL sart shift slow: worst hold slack -42.3 ps, 95 violating endpoints
+   FAIL sart shift fast: worst hold slack -63.7 ps, 130 violating endpoints
+
+Its worst paths are the top's own ``image_ready`` and ingest paths, so the
+tile's timing views did not hide a boundary miss here.

@@ -6,17 +6,7 @@ read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-
-proc report {ok text} {
-  global failures
-  if {$ok} {
-    puts "ok   $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] report.tcl]
 
 # Offenders of one check: the first ten are listed, the rest only counted.
 set offenders 0

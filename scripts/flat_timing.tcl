@@ -1,16 +1,6 @@
 set top sart
 set tile sart_tile
-set failures 0
-
-proc report {ok text} {
-  global failures
-  if {$ok} {
-    puts "ok   $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] report.tcl]
 
 proc setting {name} {
   if {[info exists ::env($name)]} {

@@ -1,15 +1,5 @@
 set limit 28.0
-set failures 0
-
-proc report {ok text} {
-  global failures
-  if {$ok} {
-    puts "ok   $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
+source [file join [file dirname [info script]] report.tcl]
 
 proc percent {part whole} {
   expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}

@@ -12,9 +12,11 @@ stand in two rows beside it.
 ![Routed top: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_routed.png)
 
 The design is **not signed off**. The partition `sart_tile` gives SIGNOFF PASS
-on its routed layout (run r09). The top is routed to GDS and its full
+on its routed layout (run r09). The top is routed to GDS, and its second full
 `signoff run` fails on timing, clock skew and slew, and on the RTL comparison
-of the residual unit's product registers (run r10). Every miss stands in
+of the residual unit's product registers, with drc, lvs, routing, IR, power,
+crossings, gate-level simulation and the partition's level check passing
+(run r10). Every miss stands in
 `signoff/pending` with its figure. The RTL is not frozen yet, because the top's
 runs call for RTL changes (Open items).
 
@@ -110,7 +112,10 @@ a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
   passes the bench from three random starts, and the final netlist equals it,
   so synthesis looks right, but this is not proved. Removing the dead bits in
   the RTL would settle it.
-- Flat timing across both levels: see signoff/pending for its figure.
+- Flat timing across both levels (`make flat-timing`, both final netlists with
+  their SPEF) reads setup -76.6 ps at SS and hold -69.7 ps at FF in `func`,
+  and hold -63.7 ps at FF in `shift`. Its worst paths are the top's own
+  `image_ready` and ingest paths above, not paths across the tile boundary.
 - The scan outputs carry the last flop of each chain in `func`, which has no
   reset, so they are unknown after reset in a gate-level simulation.
 - Mutant survivors that no bench run has caught, each with the likely reason
