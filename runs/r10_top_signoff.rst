@@ -83,7 +83,9 @@ assertion (the tile's own run passing again first):
    SIGNOFF FAIL sart (not signed off): 26 passed; failed: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 It started before ``signoff/pending`` held the four remaining misses, so
-its verdict is FAIL and not OPEN. Flat timing on both final netlists with
+its verdict is FAIL and not OPEN. A run of those four checks alone with the
+pending list in place ends ``SIGNOFF PARTIAL sart (not signed off): 0
+passed; open: rtl, slack, clocks, electrical``. Flat timing on both final netlists with
 their SPEF (``make flat-timing``) fails too:
 
 .. code-block:: text
