@@ -136,6 +136,24 @@ foreach net [$block getNets] {
 }
 utl::info FLW 961 "$changed cells new, resized or moved; every signal net rerouted."
 global_route -end_incremental
+
+# The input hold buffers' nets are made before the incremental session starts, so that session has
+# no guides for them unless the resizer touches them later. In r15, 68 of the 139 had none, the
+# detailed router left them open, and sign-off failed routing, lvs and parasitics on them. Since
+# every signal wire is gone by now anyway, a full global route gives every net its guides.
+global_route -congestion_iterations 30 -verbose
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+utl::info FLW 963 "$unguided signal nets of two pins or more have no route guide after global routing."
+if {[llength [lsearch -all -inline [lmap net [$block getNets] {
+    expr {[string match eco_hold_net_* [$net getName]] && [llength [$net getGuides]] == 0}}] 1]] > 0} {
+  utl::error FLW 964 "An input hold buffer's net has no route guide."
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 
 # FILL

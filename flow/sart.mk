@@ -49,20 +49,23 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE_VIEWS)/6_final.gds
 # The last slew, capacitance and timing misses are repaired on the routed database, in the flow
 # variant eco: repair, incremental global route, detailed route of the touched nets and fill, then the
 # flow's own final report and GDS merge. Sign-off reads this variant.
-TOP_ECO := $(BUILD_DIR)/sart/results/asap7/sart/eco
+# Margins of 8 ps: in r15, with 5 ps, sign-off read setup and hold up to 5.7 ps below the ECO's own
+# view, whose new nets carry global-route estimates.
+ECO_VARIANT ?= eco
+TOP_ECO := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO_VARIANT)
 TOP_FINAL := $(TOP_ECO)
-top_eco_orfs = $(top_orfs) FLOW_VARIANT=eco
+top_eco_orfs = $(top_orfs) FLOW_VARIANT=$(ECO_VARIANT)
 
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb flow/eco.tcl
+$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb flow/eco.tcl constraints/sart.func.sdc
 	mkdir -p $(TOP_ECO)
 	cp $(TOP)/6_final.odb $(TOP_ECO)/6_0_routed.odb
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_0_routed.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_route.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(TOP)/6_final.spef ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 run
+	  ECO_SPEF=$(TOP)/6_final.spef ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=8 run
 	test -f $@
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb

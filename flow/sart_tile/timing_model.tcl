@@ -28,3 +28,24 @@ if {$stage >= 4} {
 # MODEL
 write_timing_model -library_name sart_tile_$corner -cell_name sart_tile \
   $::env(VIEW_DIR)/sart_tile_$corner.lib
+
+# INPUT TRANSITION
+# write_timing_model gives each input one scalar setup and hold figure, taken at the ideal transition
+# of views.sdc, and no transition limit, so the top's repair leaves the tile's inputs unbounded. In run
+# r15 the top drove them with up to 590 ps on data and 2.3 ns on scan inputs, and flat timing read
+# 47 ps of setup lost inside a tile where 236 ps arrived. Each input of the model is given the limit
+# below, which the top's repair and sign-off then hold it to.
+set input_transition_ps 80
+set view $::env(VIEW_DIR)/sart_tile_$corner.lib
+set channel [open $view]
+set text [read $channel]
+close $channel
+set limited [regsub -all {(\n(\s*)direction : input;\n)} $text \
+  "\\1\\2max_transition : $input_transition_ps;\n" text]
+if {$limited == 0} {
+  error "no input pin found in $view"
+}
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+utl::info FLW 970 "$limited inputs of sart_tile_$corner limited to a transition of $input_transition_ps ps."
