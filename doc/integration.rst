@@ -44,6 +44,15 @@ and its SPEF in a session that loads one corner only, from an SDC without
 a driving cell on the clock port, so the fast view carries the fast
 clock-to-output and no port driver is counted into the arcs.
 
+The views give each input one setup and one hold figure, taken at an ideal
+transition. Each input of the views therefore carries a ``max_transition``
+of 80 ps, which the top's repair and its sign-off hold it to. Without it,
+the r15 top drove 1,607 tile inputs above 80 ps (up to 590 ps on data and
+2.3 ns on scan inputs), and flat timing read 47 ps of setup lost inside a
+tile where 236 ps arrived, on paths that the views passed with 41 ps to
+spare. Flat timing (``make flat-timing``) is the check that the views hold
+for the design as built.
+
 Withdrawn views and their replacements
 --------------------------------------
 

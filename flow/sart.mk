@@ -24,7 +24,7 @@ $(TOP)/1_synth.odb: $(PLATFORM_READY) $(RTL) $(TILE_VIEW_FILES) constraints/sart
 	$(top_orfs) clean_synth
 	$(top_orfs) synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/sart/config.mk flow/sart/floorplan.tcl flow/sart/pins.tcl flow/scan_swap.tcl \
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/sart/config.mk flow/sart/floorplan.tcl flow/sart/pins.tcl flow/sart/spine.tcl flow/scan_swap.tcl \
 		flow/sart/tapcell.tcl flow/sart/pdn.tcl
 	$(top_orfs) do-floorplan
 

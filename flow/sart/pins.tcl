@@ -40,23 +40,11 @@ if {$unplaced ne {}} {
 }
 
 # SPINE BAND
-# The spine lies between the top edge of the south row and the bottom edge of the north row.
+source [file join [file dirname [info script]] spine.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set spine_bottom [$die yMin]
-set spine_top [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sart_tile"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-  } else {
-    set spine_top [expr {min($spine_top, [$box yMin])}]
-  }
-}
+lassign [spine_band $block] spine_bottom spine_top
 
 # SLOTS ON M4 TRACKS
 # Each edge's pins are spread evenly over the band, 1 um clear of the tile corners, and at least two

@@ -3,21 +3,9 @@
 # tiles, are removed whole, so the channels and the die edges carry power straps and nothing else.
 # Cut by tapcell instead, the rows beside the halo would leave stubs in the channels that no strap
 # reaches.
+source [file join [file dirname [info script]] spine.tcl]
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set spine_bottom [$die yMin]
-set spine_top [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sart_tile"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
-  } else {
-    set spine_top [expr {min($spine_top, [$box yMin])}]
-  }
-}
+lassign [spine_band $block] spine_bottom spine_top
 
 set dbu [$block getDbUnitsPerMicron]
 set spine_bottom [expr {$spine_bottom + round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
