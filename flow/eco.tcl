@@ -29,10 +29,10 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # INPUT HOLD
-# Inputs with a budget of 0 for hold have 30 to 60 ps of setup at SS for 5 to 13 ps of hold at FF.
+# Inputs with a budget of 0 for hold have 30 to 80 ps of setup at SS for 5 to 26 ps of hold at FF.
 # The resizer's hold buffer (BUFx2 at RVT, 11 ps at FF for 29 ps at SS) comes in steps too coarse
 # for that window, so it stops with RSZ-0064. Each input path still short gets one buffer in front
-# of its register, raised from SLVT to LVT to RVT, then a second one, until hold meets the margin. A
+# of its register, raised from SLVT to LVT to RVT, then up to three more, until hold meets the margin. A
 # step that leaves less than the setup margin is undone. The buffers are kept from the resizer's
 # later passes, and this runs before the incremental global route, which stops with GRT-0703 on a
 # buffer inserted from Tcl.
@@ -59,7 +59,7 @@ set left_short {}
 foreach endpoint [lsort -unique $short_inputs] {
   set pin [get_pins $endpoint]
   set done 0
-  for {set count 0} {$count < 2 && !$done} {incr count} {
+  for {set count 0} {$count < 4 && !$done} {incr count} {
     set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set location [lmap value [$register getLocation] {ord::dbu_to_microns $value}]
     insert_buffer -buffer_cell [lindex $hold_steps 0] -load_pins $pin -location $location \
