@@ -483,7 +483,14 @@ built by script after it.
   The east group is aimed at the other registers' mean. The west group is
   aimed 25 ps ahead of it, because the ingest inputs have an input delay of
   0 for hold, and an early clock there gives FF hold what it takes from SS
-  setup at about the same rate at both corners.
+  setup. Run r16 showed that this does not hold across corners: sign-off
+  takes the budgets' reference at a register behind a clock gate at each
+  corner, and the ungated west branch scales less from FF to SS than the
+  gated ones. On the routed top the ingest registers were 108 ps early at
+  SS and 57 ps late at FF against that reference, which leaves the ingest
+  inputs no window between SS setup and FF hold. The branch needs cells
+  that scale as the gated branches do, aligned at both corners; this is
+  open.
 - Long leaves (top). A few leaf nets of the tree builder reach registers
   over 100 um apart along the spine, and their clock pins see more than
   100 ps of slew. Each leaf whose worst clock pin is over 50 ps at the slow
@@ -495,12 +502,17 @@ from the registers' mean clock arrival, and timing is repaired after that.
 
 The last misses of the routed top are repaired by an ECO on the routed
 database (``flow/eco.tcl``), with the routed SPEF read before the SDC. An
-ingest input has 30 to 60 ps of setup at SS for up to 13 ps of missing hold
+ingest input has tens of ps of setup at SS for up to 30 ps of missing hold
 at FF, and the resizer's hold buffer (11 ps at FF for 29 ps at SS) is too
-coarse for that window. The ECO therefore puts one or two BUFx2 in front of
+coarse for that window. The ECO therefore puts up to four BUFx2 in front of
 each short input register and raises each from SLVT to LVT to RVT, a step
-at a time, while setup keeps its 5 ps margin. Then the resizer repairs
-slew, setup and the remaining hold, and every signal net is routed again.
+at a time, while setup keeps its 8 ps margin. Then the resizer repairs
+slew, setup and the remaining hold with the same margins, every signal net
+is routed globally again (so that the nets made before the incremental
+global route get guides too) and in detail. The ECO's session loads both
+corners and so takes one reference register for the input budgets; in r16
+it read input hold 10 ps worse than sign-off.
+
 A clock gate is never enabled straight from a tile pin. Its own branch
 clocks it ahead of the registers, so such an enable loses that much of the
 port budget (149 ps on the reciprocal strobe in the first tree). The tile's

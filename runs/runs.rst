@@ -190,3 +190,23 @@ on its typical-only Liberty and is an estimate.
      - 0
      - 0, but 68 nets open after the ECO
      - 209,467 um2 die, 29,697 synthesized cells
+   * - r16a
+     - top
+     - r15 layout, ECO of 6658642 (full global route, 8 ps margins)
+     - ECO, sign-off (grid, routing, lvs, parasitics, slack, electrical, clocks, power, ir, placement, macros)
+     - +5.0 (sign-off)
+     - 0
+     - -4.6 ps at FF, 16 endpoints (sign-off)
+     - 0
+     - 0; grid, routing, LVS and IR pass
+     - 1,620 tile pins over the new 80 ps view limit (built without it)
+   * - r16
+     - top
+     - 504ccb0 RTL, flow of this run's commit, tile views with the 80 ps input limit
+     - synthesis to GDS, ECO, sign-off, flat timing
+     - -14.5 after the ECO (sign-off); flat -26.7
+     - -61.2 (sign-off)
+     - -3.7 ps at FF, 17 endpoints (sign-off); flat -7.4 ps
+     - 0
+     - 0
+     - 209,467 um2 die, 29,697 synthesized cells

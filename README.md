@@ -13,12 +13,12 @@ stand in two rows beside it.
 
 The design is **not signed off**. The partition `sart_tile` gives SIGNOFF PASS
 on its routed layout, rebuilt from an empty build folder (run r15). The top
-is routed to GDS, and its timing ECO on the routed database brings it within
-3 ps of its timing targets, but that ECO left the 139 hold buffers that it
-added with open supply pins and 68 of their nets open, so the ECO's layout
-fails routing, LVS, grid and parasitics (run r15). The cause is fixed in
-`flow/eco.tcl`, and the fixed ECO has not been run yet. Every miss stands in
-`signoff/pending` with its figure.
+was rebuilt on tile views that limit the transition at every tile input, and
+routed to GDS with its timing ECO (run r16). On that layout sign-off passes
+DRC, routing, LVS, grid, IR, parasitics, clocks, power and the logic and
+function checks, and misses setup by 14.5 ps, hold by 3.7 ps and the slew
+limit on two pins. Flat timing across both levels misses setup by 26.7 ps
+and hold by 7.4 ps. Every miss stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
 a report, a review or a failing test.
@@ -33,21 +33,21 @@ estimate.
 |---|---|---|---|
 | Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r09, r10 |
 | Image exact against the reference model | bit exact | 9 of 9 bench runs pass on the RTL | r09, r10 |
-| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r15 |
+| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r16 |
 | Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r15 |
 | Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF) | r15 |
-| Top setup at SS | slack at least 0 | -0.65 ps, 2 endpoints (`ingest_data` inputs), on the ECO's layout with 68 open nets; -14.0 ps before the ECO | r15 |
-| Top hold at FF | slack at least 0 | -2.6 ps, 6 endpoints (ingest register to skid slot) after the ECO; -12.5 ps on the ingest inputs before it | r15 |
-| Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed; port skew and clock slew pass | r15 |
+| Top setup at SS | slack at least 0 | -14.5 ps, 19 endpoints (5 tile sums into the spine, 14 `ingest_data` inputs) after the ECO | r16 |
+| Top hold at FF | slack at least 0 | -3.7 ps, 17 endpoints (15 `ingest_data` inputs, 2 skid slots) after the ECO | r16 |
+| Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed; port skew and clock slew pass; the ingest inputs have no window left between SS setup and FF hold | r16 |
 | Partition utilization | 54 % | 54.5 % placed, 57.3 % routed with the clock tree and hold buffers | r09 |
 | Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r10 |
-| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at the tile; the top's routing check fails on the ECO's 68 open nets | r15 |
-| SLVT share | at most 28 % | tile 8.2 %, top 10.4 %, block 8.5 % | `make slvt-share`, r15 |
-| Static IR drop | 0.6 % tile, 1.9 % top | 0.43 % tile (r09); top 0.84 % on r10's layout, not measured on r15's ECO layout, whose added buffers have no supply connection | r09, r10, r15 |
-| Power | estimate 0.6 W | 870 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r15 |
-| Cells | about 208,000 in all | 223,377 logic cells in all (top 27,225 and 8 x 24,519) | r10 |
+| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r15, r16 |
+| SLVT share | at most 28 % | tile 8.2 %, top 10.6 %, block 8.5 % | `make slvt-share`, r16 |
+| Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile (r15); 0.84 % top (r16) | r15, r16 |
+| Power | estimate 0.6 W | 870 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r16 |
+| Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r15, r16 |
 | SRAMs | 128 planned at eight lanes | 112 (14 a tile at six lanes) | r02 |
-| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists | `make scan-shift-tile scan-shift-top`, r15 |
+| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists | `make scan-shift-tile scan-shift-top`, r16 |
 | Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim` |
 | Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels | CI |
 
@@ -83,7 +83,7 @@ signed off.
 | `make tile-final`, `make tile-views` | the partition to GDS, then its abstract, netlist and one Liberty view per corner |
 | `make top-final` | the top to GDS on the tile's views |
 | `make top-eco` | the timing ECO on the routed top, which sign-off reads |
-| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; it takes about three hours and runs outside CI, and it has not been run as one command (run r15 ran its stages one by one) |
+| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; it takes about three hours and runs outside CI, and it has not been run as one command (runs r15 and r16 ran its stages one by one) |
 
 The test command, which CI runs, is:
 
@@ -102,23 +102,33 @@ a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
 
 ## Open items
 
-- The top's ECO (`flow/eco.tcl`) marks its input hold buffers do-not-touch,
-  and in run r15 they kept the flag to the end. global_connect skipped them,
-  so their 278 supply pins are on no net, and 68 of their nets are open. On
-  that layout sign-off fails routing, LVS, grid and parasitics, and the IR
-  analysis cannot run. The script now clears the flag before legalization
-  and routing. That version has not been run.
-- Timing on the ECO's layout misses by 0.65 ps of setup on two ingest inputs
-  and 2.6 ps of hold at FF on six paths from the ingest registers into the
-  skid slots, and one pin is 1.8 ps over the 320 ps slew limit. The ingest
-  inputs have 30 to 60 ps of setup at SS for their hold at FF, so the input
-  hold fix and the west port branch's lead share that window.
-- Flat timing across both levels (`make flat-timing`) reads setup -47.2 ps
-  at SS from the top's reciprocal data registers into the tiles' reciprocal
-  input registers, which the flat view clocks 56 ps ahead of the top's
-  registers, while sign-off with the tile's timing model passes those paths.
-  The tile branch is aligned with the insertion delay of the tile's slow
-  view, and the flat view shows that the two disagree on these paths.
+- The ingest inputs have no window left between setup at SS and hold at FF
+  (run r16: 14 of them miss setup by up to 4.9 ps and 15 miss hold by up to
+  3.7 ps after the ECO). The input budgets count from the mean clock
+  arrival, which sign-off takes at a register behind a clock gate at each
+  corner, while the ingest registers sit on an ungated port branch. On the
+  routed top they were 108 ps early at SS and 57 ps late at FF against that
+  reference, and a buffer adds 2.2 to 2.5 times as much delay at SS as at
+  FF, so buffers cannot close both. The port branch needs cells that scale
+  with corner as the gated branches do (for example a clock gate of the same
+  kind, held open, at its root), aligned at both corners.
+- Five tile sums into the spine miss setup at SS by up to 14.5 ps, and two
+  pins are over their slew limit (a tile input at 100.7 ps against 80 ps,
+  one top pin at 329.2 ps against 320 ps). The ECO was run once; a second
+  round on sign-off's own parasitics, rerouting only the nets that it
+  touches, was not run.
+- Flat timing across both levels (`make flat-timing`, run r16) reads setup
+  -26.7 ps at SS into the tiles' reciprocal input registers, which the flat
+  view clocks 54 ps before the top's launching register, and hold -7.4 ps
+  at FF inside `u_tile[7]`. The top's tree aims each tile's clock pin at the
+  top registers' mean less the largest insertion delay of the tile's view,
+  and the tile's input registers arrive earlier than that largest
+  insertion. The tile views' transition limit took the same path from
+  -47.2 ps (r15) to -26.7 ps.
+- The ECO's own session loads both corners, takes one reference register for
+  the input budgets and times new nets on global-route estimates. In r16 it
+  read input hold at -14.4 ps where sign-off read -3.7 ps, and setup
+  -66.5 ps after the reroute where sign-off read -14.5 ps.
 - The scan outputs carry the last flop of each chain in `func`, which has no
   reset, so they are unknown after reset in a gate-level simulation.
 - Mutant survivors that no bench run has caught, each with the likely reason
