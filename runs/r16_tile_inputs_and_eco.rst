@@ -90,7 +90,15 @@ Sign-off on the rebuilt top after its ECO
                  hold/func/FF: -0.003671 ns, ingest_data[59] to u_ingest.beat_data[59]; 17 of 15652 endpoints miss, by 0.0218 ns in all
    PASS  grid, routing, lvs, parasitics, ir, clocks, power, gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions, bench, coverage, mutants
 
-SIGNOFF_RESULT_LINE
+That first run failed only on the pending rows of grid, routing, lvs,
+parasitics, ir and record, which nothing failed under any more. With those
+rows removed, the run that wrote the top's figures (``--record``) ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1800 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sart (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 Of the 19 setup misses, 5 are tile sums into the spine and 14 are ingest
 inputs (down to -4.9 ps); of the 17 hold misses, 15 are ingest inputs and 2
@@ -110,7 +118,9 @@ sign-off reads -3.7 ps.
 Flat timing and the other checks
 --------------------------------
 
-``make signoff-checks`` on these layouts: scan shift through the tile's 4
+``make signoff-checks`` on these layouts (the ``flat-timing-case`` target
+was run again after the record run, since that run emptied the sign-off
+folder that the case reads): scan shift through the tile's 4
 chains and the top's 37, the four-state reset simulation, the SLVT share,
 the withdrawn-macro search and the floorplan checks pass, each with its
 failing case. ``make check-floorplan-top`` on the rebuilt placement reports
