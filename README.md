@@ -18,7 +18,8 @@ routed to GDS with its timing ECO (run r16). On that layout sign-off passes
 DRC, routing, LVS, grid, IR, parasitics, clocks, power and the logic and
 function checks, and misses setup by 14.5 ps, hold by 3.7 ps and the slew
 limit on two pins. Flat timing across both levels misses setup by 26.7 ps
-and hold by 7.4 ps. Every miss stands in `signoff/pending` with its figure.
+and hold by 7.4 ps. Every miss stands in `signoff/pending` with its figure,
+and sign-off on the top ends SIGNOFF OPEN (run r16).
 
 The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
 a report, a review or a failing test.
