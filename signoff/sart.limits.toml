@@ -61,3 +61,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_subset_cycles"
 max = 9200
+
+# OUTLINE
+# Eight tiles at 54 % utilization in two rows of four beside the spine, 10 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 210000

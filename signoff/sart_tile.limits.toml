@@ -25,3 +25,9 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x64 = 3.0
 fakeregfile_128x64 = 2.0
+
+# OUTLINE
+# One tile at 54 % utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 20800
