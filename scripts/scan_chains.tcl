@@ -13,6 +13,23 @@ proc driver_of {net} {
   return ""
 }
 
+# The input port that a net comes from through buffers, or nothing
+proc buffered_from {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc trace_chain {scan_out} {
   set flops {}
   set net [$scan_out getNet]
@@ -38,6 +55,11 @@ proc trace_chain {scan_out} {
       return [list "[$inst getName]/[[$driver getMTerm] getName]" $flops ""]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^AND2} $master] && [buffered_from [[$inst findITerm B] getNet]] eq "scan_en"} {
+      # The top's output gate, which holds the port at 0 outside shift. Repair may swap its inputs.
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^AND2} $master] && [buffered_from [[$inst findITerm A] getNet]] eq "scan_en"} {
+      set net [[$inst findITerm B] getNet]
     } else {
       return [list broken $flops "[$inst getName] ($master) in the chain"]
     }

@@ -46,7 +46,7 @@ export MAX_ROUTING_LAYER = M7
 # Every flop becomes a scan flop before placement, so that placed timing includes the scan mux. The
 # top's own chains, four on clk and one on pclk, are stitched by location after global placement.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sart/post_global_place.tcl
 export SCAN_DOMAINS = clk 32 4 pclk 36 1
 
 # MACRO PLACEMENT
