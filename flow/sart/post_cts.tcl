@@ -1,8 +1,9 @@
-# TILE BRANCH
-# A repeated trunk runs east along the spine from the clock pin, and one buffer in the spine at each
-# column of tiles drives the pins of its north and south tile. The columns are then padded to the
-# latest, and the branch or the register tree is delayed until each tile's registers, at the
-# insertion delay of its timing view, arrive with the top's registers at the slow corner.
+# TILE AND PORT TAPS
+# The tree builder makes one tree for the top's registers and clock gates. The tile clock pins and the
+# stream port registers are taken off it in pre_cts.tcl, and each group is fed here from a tap inside
+# that tree, close to the registers that it exchanges data with. The clock path up to the tap is then
+# common to both ends of those paths, and OCV acts only on what lies below it. The tap and the cells
+# after it are the tree's own buffers, so the branch follows the tree from corner to corner.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,9 +15,11 @@ set repeater_pitch [expr {80 * $dbu}]
 set tolerance 12e-12
 
 source [file join [file dirname [info script]] .. clock_arrival.tcl]
+source [file join [file dirname [info script]] spine.tcl]
+source /opt/signoff/sdc.tcl
 
 proc new_buffer {name input output x y} {
-  upvar buffer buffer block block
+  upvar #0 buffer buffer block block
   set inst [odb::dbInst_create $block $buffer $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -26,7 +29,7 @@ proc new_buffer {name input output x y} {
 }
 
 proc new_clock_net {name} {
-  upvar block block
+  upvar #0 block block
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   return $net
@@ -123,92 +126,230 @@ foreach net $long_nets {
 }
 utl::info FLW 950 "[llength $long_nets] leaf nets over [expr {$slew_limit * 1e12}] ps of clock slew split behind $split_buffers buffers."
 
-# Insertion delay of the tile's view, from its max_clock_tree_path arc
-set insertion ""
-foreach library $::env(TILE_SLOW_LIB) {
-  set text [read [open $library]]
-  if {[regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.eE+-]+)"} $text -> value]} {
-    set insertion [expr {$value * 1e-12}]
+# CLOCK PATHS
+# The nets on a pin's clock path, from the pin up to the clock pin buffer, each with the arrival at its
+# driver's output. A clock gate passes the path on through its clock input.
+proc driver_pin {net} {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    return ""
   }
-}
-if {$insertion eq ""} {
-  utl::error FLW 942 "No max_clock_tree_path arc in $::env(TILE_SLOW_LIB)."
+  return [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
 }
 
-# Columns of tile pins
+proc clock_path {term} {
+  upvar #0 clock_net clock_net
+  set path {}
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set pin [driver_pin $net]
+    if {$pin eq ""} {
+      break
+    }
+    set inst [[$net getFirstOutput] getInst]
+    lappend path [list $net [clock_arrival $pin] [string match ICG* [[$inst getMaster] getName]]]
+    if {$net eq $clock_net} {
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# The nets of a clock path that no clock gate drives from above, and only where the path reaches the
+# clock pin buffer. A tap below a gate would stop the branch with the gate.
+proc open_nets {path} {
+  upvar #0 clock_net clock_net
+  if {[lindex $path end 0] ne $clock_net} {
+    return {}
+  }
+  set open {}
+  for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $path $index] net arrival gated
+    if {$gated} {
+      break
+    }
+    lappend open [list $net $arrival]
+  }
+  return $open
+}
+
+# FEEDS
+# A branch root is fed from its tap through a repeater every 80 um, the tree's own buffer, so that the
+# feed scales with corner as the tree does. Choosing a tap counts 0.35 ps per um of feed at SS.
+set feed_rate 0.35e-12
+set feeds [dict create]
+
+proc driver_location {net} {
+  return [[[$net getFirstOutput] getInst] getLocation]
+}
+
+proc build_feed {tap root name} {
+  upvar #0 feeds feeds repeater_pitch pitch
+  set input [$root findITerm A]
+  $input disconnect
+  if {[dict exists $feeds $name]} {
+    foreach inst [dict get $feeds $name] {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign [driver_location $tap] start_x start_y
+  lassign [$root getLocation] end_x end_y
+  set hops [expr {int((abs($end_x - $start_x) + abs($end_y - $start_y)) / $pitch)}]
+  set repeaters {}
+  set previous $tap
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set next [new_clock_net clknet_${name}_feed$hop]
+    lappend repeaters [new_buffer clkbuf_${name}_feed$hop $previous $next \
+      [expr {$start_x + ($end_x - $start_x) * $hop / ($hops + 1)}] \
+      [expr {$start_y + ($end_y - $start_y) * $hop / ($hops + 1)}]]
+    set previous $next
+  }
+  $input connect $previous
+  dict set feeds $name $repeaters
+}
+
+proc feed_estimate {net x y} {
+  upvar #0 feed_rate rate dbu dbu
+  lassign [driver_location $net] from_x from_y
+  return [expr {$rate * (abs($x - $from_x) + abs($y - $from_y)) / $dbu}]
+}
+
+# The tap for a group of registers: the net on their clock paths, reached at (x, y) no later than the
+# latest arrival allowed, that the most of them share for the longest time.
+proc choose_tap {terms latest x y} {
+  upvar #0 clock_net clock_net
+  set coverage [dict create]
+  set arrivals [dict create]
+  foreach term $terms {
+    foreach step [open_nets [clock_path $term]] {
+      lassign $step net arrival
+      dict incr coverage $net
+      dict set arrivals $net $arrival
+    }
+  }
+  set best ""
+  set best_score -1
+  dict for {net count} $coverage {
+    set arrival [dict get $arrivals $net]
+    if {$arrival eq "" || $arrival + [feed_estimate $net $x $y] > $latest} {
+      continue
+    }
+    set score [expr {$count * $arrival}]
+    if {$score > $best_score} {
+      set best $net
+      set best_score $score
+    }
+  }
+  if {$best eq ""} {
+    set best $clock_net
+  }
+  return $best
+}
+
+proc register_term {pin} {
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+}
+
+# The registers that a tile's pins exchange data with
+proc partner_pins {inst} {
+  set outputs {}
+  set inputs {}
+  foreach term [$inst getITerms] {
+    set name [[$term getMTerm] getName]
+    if {[$term getNet] eq "NULL" || [regexp {^(clk|scan_.*|test_mode)} $name]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$name]
+    if {[$term isOutputSignal]} {
+      lappend outputs $pin
+    } elseif {[$term isInputSignal]} {
+      lappend inputs $pin
+    }
+  }
+  set cells {}
+  if {[llength $outputs] > 0} {
+    lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells]
+  }
+  if {[llength $inputs] > 0} {
+    lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells]
+  }
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin ne "" && [string match SDFH* [get_property $cell ref_name]] && [clock_arrival $pin] ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Insertion delay of the tile's port registers, from the file beside its slow view
+set insertion_file [file rootname $::env(TILE_SLOW_LIB)].insertion
+if {![file exists $insertion_file]} {
+  utl::error FLW 942 "No insertion figure $insertion_file beside the tile's slow view."
+}
+set insertion [expr {[string trim [read [open $insertion_file]]] * 1e-12}]
+
+# TILE TAPS
+# Each column of tiles gets a buffer in the spine that drives its north and south tile pins. Its tap
+# is the net shared longest by the registers that those tiles exchange data with, early enough for
+# the feed, the buffer and the tile's own insertion to follow. A column that arrives late takes a tap
+# higher up, and delay stages in front of the buffer then bring the tiles' port registers to the mean
+# of those registers at the slow corner.
+set column_stage 25e-12
+update_arrivals
 set columns [dict create]
 foreach term [$tile_net getITerms] {
   set box [$term getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   dict lappend columns [expr {round(double($x) / $dbu / 20)}] $term
 }
+set spine [spine_band $block]
+set spine_y [expr {([lindex $spine 0] + [lindex $spine 1]) / 2}]
 
-# Trunk
-set port_box [$clock_port getBBox]
-set trunk_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set core [$block getCoreArea]
-set trunk_x [expr {[$core xMin] + $dbu}]
-set east 0
-foreach term [$tile_net getITerms] {
-  set east [expr {max($east, [[$term getBBox] xMax])}]
-}
-
-set trunk [new_clock_net clknet_tiles_trunk0]
-set root [new_buffer clkbuf_tiles_root $clock_net $trunk $trunk_x $trunk_y]
-set taps [list [list $trunk_x $trunk]]
-set index 0
-while {$trunk_x < $east - $repeater_pitch / 2} {
-  set trunk_x [expr {$trunk_x + $repeater_pitch}]
-  set next [new_clock_net clknet_tiles_trunk[incr index]]
-  new_buffer clkbuf_tiles_repeater$index $trunk $next $trunk_x $trunk_y
-  set trunk $next
-  lappend taps [list $trunk_x $trunk]
-}
-
-# Column buffers, each fed from the nearest trunk tap
 set column_drivers {}
+set column_partners [dict create]
 foreach column [dict keys $columns] {
   set terms [dict get $columns $column]
   set x 0
+  set partners {}
   foreach term $terms {
     set box [$term getBBox]
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend partners {*}[partner_pins [$term getInst]]
   }
   set x [expr {$x / [llength $terms]}]
-  set nearest [lindex $taps 0]
-  foreach tap $taps {
-    if {abs([lindex $tap 0] - $x) < abs([lindex $nearest 0] - $x)} {
-      set nearest $tap
-    }
+  set partners [lsort -unique $partners]
+  if {[llength $partners] == 0} {
+    utl::error FLW 953 "No register exchanges data with the tiles of column $column."
   }
   set net [new_clock_net clknet_tiles_column$column]
   foreach term $terms {
     $term disconnect
     $term connect $net
   }
-  lappend column_drivers [new_buffer clkbuf_tiles_column$column [lindex $nearest 1] $net $x $trunk_y]
+  set driver [new_buffer clkbuf_tiles_column$column $clock_net $net $x $spine_y]
+  set partner_terms {}
+  foreach pin $partners {
+    lappend partner_terms [register_term $pin]
+  }
+  set latest [expr {[mean_arrival $partners] - $insertion - $column_stage}]
+  build_feed [choose_tap $partner_terms $latest $x $spine_y] $driver tiles_column$column
+  lappend column_drivers $driver
+  dict set column_partners [$driver getName] [list $partners $partner_terms $x]
 }
 odb::dbNet_destroy $tile_net
 
-# Pins for the arrivals
-proc clock_of {pin} {
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  set clock ""
-  if {[$paths has_next]} {
-    regexp {^\S+ \S+ \S+ (\S+) } [[$paths next] tag] -> clock
-  }
-  $paths finish
-  return $clock
-}
-
-update_arrivals
-set register_pins {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]
-      && [clock_of $pin] eq "clk"} {
-    lappend register_pins $pin
-  }
-}
 proc column_pins {driver} {
   set pins {}
   foreach term [[[$driver findITerm Y] getNet] getITerms] {
@@ -219,21 +360,44 @@ proc column_pins {driver} {
   return $pins
 }
 
-# Columns padded to the latest
-update_arrivals
-foreach driver $column_drivers {
-  utl::info FLW 945 [format "Column buffer %s: tiles at %.1f ps." [$driver getName] \
-    [expr {[mean_arrival [column_pins $driver]] * 1e12}]]
+proc column_tap {driver} {
+  upvar #0 feeds feeds
+  set repeaters [dict get $feeds [string range [$driver getName] 7 end]]
+  set first [expr {[llength $repeaters] > 0 ? [lindex $repeaters 0] : $driver}]
+  return [[$first findITerm A] getNet]
 }
-set stage 0
-for {set round 0} {$round < 12} {incr round} {
-  set latest 0.0
+
+update_arrivals
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
   foreach driver $column_drivers {
-    set latest [expr {max($latest, [mean_arrival [column_pins $driver]])}]
+    lassign [dict get $column_partners [$driver getName]] partners partner_terms x
+    set late [expr {[mean_arrival [column_pins $driver]] + $insertion - [mean_arrival $partners]}]
+    if {$late <= $tolerance} {
+      continue
+    }
+    set tap [column_tap $driver]
+    set latest [expr {[clock_arrival [driver_pin $tap]] + [feed_estimate $tap $x $spine_y] - $late}]
+    set earlier [choose_tap $partner_terms $latest $x $spine_y]
+    if {$earlier eq $tap} {
+      continue
+    }
+    build_feed $earlier $driver [string range [$driver getName] 7 end]
+    set moved 1
   }
+  if {!$moved} {
+    break
+  }
+  update_arrivals
+}
+
+set stage 0
+for {set round 0} {$round < 40} {incr round} {
   set padded 0
   foreach driver $column_drivers {
-    if {[mean_arrival [column_pins $driver]] < $latest - $tolerance} {
+    set partners [lindex [dict get $column_partners [$driver getName]] 0]
+    set gap [expr {[mean_arrival $partners] - [mean_arrival [column_pins $driver]] - $insertion}]
+    if {$gap > $tolerance} {
       add_delay_stage [$driver findITerm A] tiles_delay[incr stage]
       set padded 1
     }
@@ -243,67 +407,68 @@ for {set round 0} {$round < 12} {incr round} {
   }
   update_arrivals
 }
-
-# Branch against the register tree
-set tile_pins {}
 foreach driver $column_drivers {
-  lappend tile_pins {*}[column_pins $driver]
-}
-set tree_roots {}
-foreach term [$clock_net getITerms] {
-  if {[$term getInst] ne $root && [$term isInputSignal]} {
-    lappend tree_roots $term
+  set partners [lindex [dict get $column_partners [$driver getName]] 0]
+  set tap [column_tap $driver]
+  set partner_means [mean_arrival_by_corner $partners]
+  dict for {corner arrival} [mean_arrival_by_corner [column_pins $driver]] {
+    utl::info FLW 943 [format "Column buffer %s at corner %s: tap %s, tile pins at %.1f ps, %d partner registers at %.1f ps." \
+      [$driver getName] $corner [$tap getName] [expr {$arrival * 1e12}] [llength $partners] \
+      [expr {[dict get $partner_means $corner] * 1e12}]]
   }
 }
-set tiles [expr {[mean_arrival $tile_pins] + $insertion}]
-set registers [mean_arrival $register_pins]
-utl::info FLW 944 [format "Before alignment: tile registers at %.1f ps, top registers at %.1f ps." \
-  [expr {$tiles * 1e12}] [expr {$registers * 1e12}]]
-set late_tiles [expr {$tiles > $registers}]
-for {set round 0} {$round < 40 && abs($tiles - $registers) > $tolerance} {incr round} {
-  if {$late_tiles} {
-    foreach term $tree_roots {
-      add_delay_stage $term tree_delay[incr stage]
-    }
-  } else {
-    add_delay_stage [$root findITerm A] tiles_delay[incr stage]
-  }
-  update_arrivals
-  set tiles [expr {[mean_arrival $tile_pins] + $insertion}]
-  set registers [mean_arrival $register_pins]
-  if {($tiles > $registers) != $late_tiles} {
-    break
-  }
-}
-utl::info FLW 943 [format "Tile branch: %d delay stages, tile registers at %.1f ps (view insertion %.1f ps), top registers at %.1f ps." \
-  $stage [expr {([mean_arrival $tile_pins] + $insertion) * 1e12}] [expr {$insertion * 1e12}] \
-  [expr {[mean_arrival $register_pins] * 1e12}]]
+utl::info FLW 944 "$stage delay stages in front of the column buffers, tile port registers at $insertion s after the pin."
 
 # PORT BRANCHES
 # The registers at the stream pins left the tree in pre_cts.tcl. Each edge gets leaves of at most 16
-# registers in pin order and a root buffer, fed by a repeater every 80 um from the register tree's
-# root. The branch then has about as many buffer levels and as much wire as the tree, so it follows
-# the tree from corner to corner, which a chain of delay stages from the clock pin did not (18 ps late
-# at SS, 46 ps late at FF in the first try). Delay stages go in front of each root until its
-# registers arrive within half a stage of their target at the slow corner.
+# registers in pin order and a root buffer among them. The root is fed from the open tree net that,
+# with its feed, arrives closest to sign-off's mean clock arrival at the slow corner, which the port
+# budgets count from, and delay stages in front of the root close the rest.
 #
 # The west registers are aimed 25 ps ahead of the mean. Their ingest inputs keep only about 30 ps
-# between setup at SS and hold at FF once 5 % OCV acts on the whole 800 ps latency, and a hold buffer
-# costs two and a half times as much at SS as it gains at FF. An early clock gives hold the same 25 ps
-# at every corner for 25 ps of setup. The branch taps the register tree one buffer higher for that,
-# and 25 ps stays clear of the 45 ps that the port registers may lie from the mean.
+# between setup at SS and hold at FF once OCV acts on the latency below the common path, and a hold
+# buffer costs two and a half times as much at SS as it gains at FF. An early clock gives hold the
+# same 25 ps at every corner for 25 ps of setup, and stays clear of the 45 ps that port registers may
+# lie from the mean.
 set leaf_size 16
-set register_root [$block findNet clk_regs]
-if {$register_root eq "NULL"} {
-  utl::error FLW 951 "No net clk_regs: the tree builder's register tree has another name."
-}
-set register_driver [[$register_root getFirstOutput] getInst]
 set early [dict create west 25e-12 east 0.0]
-set feeds [dict create west [[$register_driver findITerm A] getNet] east $register_root]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [driver_pin $net] eq "" || [string match clknet_tiles* [$net getName]]} {
+    continue
+  }
+  set path [clock_path [$net getFirstOutput]]
+  if {[llength [open_nets $path]] == [llength $path]} {
+    lappend clock_nets $net
+  }
+}
+
+proc signoff_mean {corner} {
+  lassign [::clock_arrival::measure clk] name pins means
+  return [dict get $means $corner]
+}
+
+# The open net that reaches (x, y) with its feed closest before the latest arrival
+proc nearest_tap {latest x y} {
+  upvar #0 clock_nets clock_nets clock_net clock_net
+  set best $clock_net
+  set best_arrival 0.0
+  foreach net $clock_nets {
+    set arrival [clock_arrival [driver_pin $net]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set arrival [expr {$arrival + [feed_estimate $net $x $y]}]
+    if {$arrival <= $latest && $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  return $best
+}
+
 set port_roots [dict create]
 foreach side {west east} {
-  set feed [dict get $feeds $side]
-  set feed_driver [[$feed getFirstOutput] getInst]
   set net [$block findNet clk_ports_$side]
   if {$net eq "NULL"} {
     continue
@@ -316,6 +481,7 @@ foreach side {west east} {
   set sinks [lsort -integer -index 0 $sinks]
 
   set leaves {}
+  set pins {}
   for {set first 0} {$first < [llength $sinks]} {incr first $leaf_size} {
     set chunk [lrange $sinks $first [expr {$first + $leaf_size - 1}]]
     set sum_x 0
@@ -331,11 +497,11 @@ foreach side {west east} {
       set term [lindex $sink 2]
       $term disconnect
       $term connect $leaf_net
+      lappend pins [get_pins [[$term getInst] getName]/CLK]
     }
-    set leaf [new_buffer clkbuf_ports_${side}_leaf[llength $leaves] $net $leaf_net $x $y]
+    new_buffer clkbuf_ports_${side}_leaf[llength $leaves] $net $leaf_net $x $y
     lappend leaves [list $x $y]
   }
-
   set sum_x 0
   set sum_y 0
   foreach leaf $leaves {
@@ -344,100 +510,76 @@ foreach side {west east} {
   }
   set root_x [expr {$sum_x / [llength $leaves]}]
   set root_y [expr {$sum_y / [llength $leaves]}]
-  lassign [$feed_driver getLocation] start_x start_y
-  set hops [expr {int(abs($root_x - $start_x) / $repeater_pitch)}]
-  set tap $feed
-  for {set hop 1} {$hop <= $hops} {incr hop} {
-    set next [new_clock_net clknet_ports_${side}_feed$hop]
-    new_buffer clkbuf_ports_${side}_feed$hop $tap $next \
-      [expr {$start_x + ($root_x - $start_x) * $hop / ($hops + 1)}] $start_y
-    set tap $next
-  }
   set root_net [new_clock_net clknet_ports_${side}_root]
-  set root_inst [new_buffer clkbuf_ports_${side}_root $tap $root_net $root_x $root_y]
   foreach term [$net getITerms] {
     $term disconnect
     $term connect $root_net
   }
   odb::dbNet_destroy $net
-  dict set port_roots $side [list $root_inst $leaves]
+  set root [new_buffer clkbuf_ports_${side}_root $clock_net $root_net $root_x $root_y]
+  dict set port_roots $side [list $root $pins $root_x $root_y]
   utl::info FLW 947 "Port branch $side: [llength $leaves] leaves."
 }
 
 if {[dict size $port_roots] > 0} {
   update_arrivals
-  set inner_pins {}
-  foreach pin $register_pins {
-    if {[clock_arrival $pin] ne ""} {
-      lappend inner_pins $pin
-    }
-  }
-  set target [mean_arrival $inner_pins]
+  set own [dict create]
   dict for {side branch} $port_roots {
-    set root_inst [lindex $branch 0]
-    set pins {}
-    foreach term [[[$root_inst findITerm Y] getNet] getITerms] {
-      if {[$term isInputSignal]} {
-        foreach sink [[[[$term getInst] findITerm Y] getNet] getITerms] {
-          if {[[$sink getMTerm] getName] eq "CLK"} {
-            lappend pins [get_pins [[$sink getInst] getName]/CLK]
-          }
-        }
-      }
-    }
-    dict set port_roots $side [list $root_inst $pins]
+    lassign $branch root pins root_x root_y
+    dict set own $side [expr {[mean_arrival $pins] - [clock_arrival [get_pins [$root getName]/A]]}]
+    set latest [expr {[signoff_mean slow] - [dict get $early $side] - [dict get $own $side]}]
+    build_feed [nearest_tap $latest $root_x $root_y] $root ports_$side
   }
 
-  # Stages go in by the delay of one, measured on the earliest side, then one at a time
-  set earliest ""
-  dict for {side branch} $port_roots {
-    set gap [expr {$target - [dict get $early $side] - [mean_arrival [lindex $branch 1]]}]
-    if {$gap > 0 && ($earliest eq "" || $gap > [lindex $earliest 1])} {
-      set earliest [list $side $gap]
-    }
-  }
-  set stage_delay 0.0
-  if {$earliest ne ""} {
-    lassign [dict get $port_roots [lindex $earliest 0]] root_inst pins
-    set before [mean_arrival $pins]
-    add_delay_stage [$root_inst findITerm A] ports_[lindex $earliest 0]_delay[incr stage]
-    update_arrivals
-    set stage_delay [expr {[mean_arrival $pins] - $before}]
-    if {$stage_delay <= 0} {
-      utl::error FLW 948 "A delay stage in front of a port branch added no delay."
-    }
+  # A late branch takes an earlier tap
+  update_arrivals
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
     dict for {side branch} $port_roots {
-      lassign $branch root_inst pins
-      set count [expr {int(0.8 * ($target - [dict get $early $side] - [mean_arrival $pins]) / $stage_delay)}]
-      for {set i 0} {$i < $count} {incr i} {
-        add_delay_stage [$root_inst findITerm A] ports_${side}_delay[incr stage]
+      lassign $branch root pins root_x root_y
+      set late [expr {[mean_arrival $pins] - [signoff_mean slow] + [dict get $early $side]}]
+      if {$late <= $tolerance / 2} {
+        continue
       }
+      set repeaters [dict get $feeds ports_$side]
+      set tap [[[expr {[llength $repeaters] > 0 ? [lindex $repeaters 0] : $root}] findITerm A] getNet]
+      set latest [expr {[clock_arrival [driver_pin $tap]] + [feed_estimate $tap $root_x $root_y] - $late}]
+      set earlier [nearest_tap $latest $root_x $root_y]
+      if {$earlier ne $tap} {
+        build_feed $earlier $root ports_$side
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
     }
     update_arrivals
-    for {set round 0} {$round < 20} {incr round} {
-      set padded 0
-      dict for {side branch} $port_roots {
-        lassign $branch root_inst pins
-        if {[mean_arrival $pins] < $target - [dict get $early $side] - $stage_delay / 2} {
-          add_delay_stage [$root_inst findITerm A] ports_${side}_delay[incr stage]
-          set padded 1
-        }
-      }
-      if {!$padded} {
-        break
-      }
-      update_arrivals
-      set target [mean_arrival $inner_pins]
-    }
   }
-  set inner_by_corner [mean_arrival_by_corner $inner_pins]
-  dict for {side branch} $port_roots {
-    lassign $branch root_inst pins
-    utl::info FLW 949 [format "Port branch %s: %d registers at %.1f ps, other registers at %.1f ps." \
-      $side [llength $pins] [expr {[mean_arrival $pins] * 1e12}] [expr {$target * 1e12}]]
-    dict for {corner arrival} [mean_arrival_by_corner $pins] {
-      utl::info FLW 952 [format "Port branch %s at corner %s: %+.1f ps from the other registers' mean." \
-        $side $corner [expr {($arrival - [dict get $inner_by_corner $corner]) * 1e12}]]
+
+  for {set round 0} {$round < 40} {incr round} {
+    set padded 0
+    set target_slow [signoff_mean slow]
+    dict for {side branch} $port_roots {
+      lassign $branch root pins
+      if {[mean_arrival $pins] < $target_slow - [dict get $early $side] - $tolerance / 2} {
+        add_delay_stage [$root findITerm A] ports_${side}_delay[incr stage]
+        set padded 1
+      }
+    }
+    if {!$padded} {
+      break
+    }
+    update_arrivals
+  }
+  foreach corner {slow fast} {
+    set target [signoff_mean $corner]
+    dict for {side branch} $port_roots {
+      lassign $branch root pins
+      set repeaters [dict get $feeds ports_$side]
+      set tap [[[expr {[llength $repeaters] > 0 ? [lindex $repeaters 0] : $root}] findITerm A] getNet]
+      utl::info FLW 952 [format "Port branch %s at corner %s: tap %s, %+.1f ps from sign-off's mean clock arrival (%.1f ps)." \
+        $side $corner [$tap getName] [expr {([dict get [mean_arrival_by_corner $pins] $corner] - $target) * 1e12}] \
+        [expr {$target * 1e12}]]
     }
   }
 }

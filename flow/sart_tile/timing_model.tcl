@@ -25,6 +25,37 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 
+# PORT REGISTER INSERTION
+# The top aims each tile's clock pin so that the tile's port registers, and not its latest register,
+# arrive with the top registers they exchange data with. The figure is their mean clock latency at
+# this corner, beside the model.
+if {$stage >= 4} {
+  source [file join [file dirname [info script]] .. clock_arrival.tcl]
+  sta::worst_slack_cmd max
+  set data_inputs {}
+  foreach port [get_ports * -filter "direction == input"] {
+    if {![regexp {^(clk|scan_.*|test_mode)$} [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  set cells [concat \
+    [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports * -filter "direction == output"] -startpoints_only -only_cells]]
+  set port_clock_pins {}
+  foreach cell [lsort -unique $cells] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$pin ne "" && [string match SDFH* [get_property $cell ref_name]]} {
+      lappend port_clock_pins $pin
+    }
+  }
+  set port_insertion [mean_arrival $port_clock_pins]
+  set channel [open $::env(VIEW_DIR)/sart_tile_$corner.insertion w]
+  puts $channel [format %.1f [expr {$port_insertion * 1e12}]]
+  close $channel
+  utl::info FLW 971 [format "%d port registers of sart_tile at corner %s: mean clock latency %.1f ps." \
+    [llength $port_clock_pins] $corner [expr {$port_insertion * 1e12}]]
+}
+
 # MODEL
 write_timing_model -library_name sart_tile_$corner -cell_name sart_tile \
   $::env(VIEW_DIR)/sart_tile_$corner.lib
