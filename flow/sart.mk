@@ -6,7 +6,7 @@
 TOP := $(call results,sart)
 TOP_POWER := $(BUILD_DIR)/sart/power
 TILE_VIEWS ?= $(call results,sart_tile)
-TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,sart_tile.lef sart_tile_slow.lib sart_tile_fast.lib)
+TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,sart_tile.lef sart_tile_slow.lib sart_tile_fast.lib sart_tile_slow.insertion)
 top_orfs = $(call orfs,sart) TILE_VIEWS=$(TILE_VIEWS)
 
 top-synth: $(TOP)/1_synth.odb
@@ -28,7 +28,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/sart/config.mk flow/sart/floorpl
 		flow/sart/tapcell.tcl flow/sart/pdn.tcl
 	$(top_orfs) do-floorplan
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/scan_stitch.tcl
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/scan_stitch.tcl flow/sart/post_global_place.tcl
 	$(top_orfs) do-place
 	$(top_orfs) 3_place.odb.v
 
