@@ -112,6 +112,13 @@ so that the tester controls the resets during capture. Chains 0 to 31 belong
 to the tiles (tile t owns chains 4t to 4t+3), chains 32 to 35 to the top's
 ``clk`` domain and chain 36 to its ``pclk`` domain.
 
+Each ``scan_out`` bit of ``sart`` is its chain's last flop ANDed with
+``scan_en``. It reads 0 whenever ``scan_en`` is 0, from the first cycle
+after power-up, and carries the chain only in shift. A tile's own
+``scan_out`` pins are ungated and carry the last flop of each chain in
+every mode, so inside ``sart`` they are unknown until that flop is first
+loaded.
+
 APB registers
 -------------
 

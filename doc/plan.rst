@@ -459,38 +459,46 @@ built by script after it.
   less the 10 % derate), so the read paths into registers keep their hold.
   The branch uses the tree's own buffer, so it tracks the registers from
   corner to corner.
-- Tile branch (top). The tree builder balances a hardened block by rules
-  of its own, and on the first try it put 2.7 ns of delay chains in front
-  of the tiles. The tiles' clock pins are therefore also taken off the
-  tree. After it, a trunk with a repeater every 80 um runs east along the
-  spine, and one buffer in the spine at each column drives the north and
-  south tile. The columns are padded with delay stages to the latest one.
-  Then delay stages go in front of the branch or in front of the register
-  tree until the tiles' registers, at the insertion delay of the tile's
-  slow view, arrive with the top's registers.
+- Tile taps (top). OCV acts on every part of two clock paths that they do
+  not share. In r16 the tile branch, the register tree and the port
+  branches all left the clock net at the pin buffer, so a path between a
+  tile and the spine paid 5 % of about 765 ps on one side and 774 ps on the
+  other, 77 ps at SS. The tiles' clock pins are taken off the tree before
+  it is built. After it, each column of tiles gets one buffer in the spine
+  that drives its north and south tile, and that buffer is fed from a tap
+  inside the tree. The tap is the ungated tree net that the registers
+  exchanging data with the column's tiles (found from the tiles' pins by
+  fanin and fanout) share for the longest time, early enough for the feed,
+  the buffer and the tile's insertion to follow. The feed has a repeater
+  every 80 um, the tree's own buffer, so it scales with corner as the tree
+  does; choosing a tap counts 0.35 ps per um of feed at SS. A column that
+  arrives late takes a tap higher up, and delay stages in front of the
+  column buffer bring the tiles' port registers to the mean of their
+  partner registers at SS. The tile's insertion is the mean clock latency
+  of its port registers (the registers behind its data inputs and in front
+  of its outputs), which the tile's view writer puts beside each model
+  (``sart_tile_<corner>.insertion``, 252.3 ps at SS on the routed tile). The
+  view's largest insertion (275.9 ps) put the tile's input registers about
+  24 ps early in r16.
 - Port branches (top). The tree builder reaches the spine's ends through
   long branch wires, which put the ingest input registers up to 150 ps
   after the registers' mean in a trial tree, and the port budgets count
   from that mean. The registers behind the stream pins and ``done`` are
   taken off the tree too, one group for each die edge. After it, each
   group gets leaves of at most 16 registers in pin order and a root buffer,
-  fed by a repeater every 80 um from the net that drives the register
-  tree's root. The branch then has about as many buffer levels and as much
-  wire as the tree, so it follows the tree from corner to corner. A chain of
-  delay stages from the clock pin did not: it was 18 ps late at SS and
-  46 ps late at FF. Delay stages go in front of each root until its
-  registers arrive within half a stage of their target at the slow corner.
-  The east group is aimed at the other registers' mean. The west group is
-  aimed 25 ps ahead of it, because the ingest inputs have an input delay of
-  0 for hold, and an early clock there gives FF hold what it takes from SS
-  setup. Run r16 showed that this does not hold across corners: sign-off
-  takes the budgets' reference at a register behind a clock gate at each
-  corner, and the ungated west branch scales less from FF to SS than the
-  gated ones. On the routed top the ingest registers were 108 ps early at
-  SS and 57 ps late at FF against that reference, which leaves the ingest
-  inputs no window between SS setup and FF hold. The branch needs cells
-  that scale as the gated branches do, aligned at both corners; this is
-  open.
+  fed through repeaters from the ungated tree net that, with its feed,
+  arrives closest before sign-off's mean clock arrival at SS
+  (``mean_clock_arrival clk``). Delay stages in front of each root close the
+  rest, and the offset from sign-off's mean is logged at SS and FF before
+  routing. In r16 the branch was fed from the register tree's root through
+  80 um wires with few cells, which scale less with corner than the gated
+  tree: on the routed top the ingest registers sat 108 ps early at SS and
+  57 ps late at FF against the budgets' reference. The tap near the
+  registers leaves a feed of tree buffers and short wires, and on the placed
+  top the west branch sat 10.5 ps early at SS and 1.8 ps late at FF. The
+  east group is aimed at the mean. The west group is aimed 25 ps ahead of
+  it, because the ingest inputs have an input delay of 0 for hold, and an
+  early clock there gives FF hold what it takes from SS setup.
 - Long leaves (top). A few leaf nets of the tree builder reach registers
   over 100 um apart along the spine, and their clock pins see more than
   100 ps of slew. Each leaf whose worst clock pin is over 50 ps at the slow
@@ -534,7 +542,10 @@ horizontal stripes of equal count, one for each chain, and each chain runs
 west to east through 4 um columns, up one and down the next. A
 synchronizer's first stage is always followed by its own second stage, so
 no chain ends on it. ASAP7's scan flop has only QN, so every chain inverts
-once a flop.
+once a flop. The last flop of a chain has no reset, so at the top each
+``scan_out`` port is driven through an AND gate with ``scan_en``. A scan
+output then reads 0 outside shift, as the RTL's tie-off does, and is known
+from the first cycle after reset.
 
 .. list-table:: Scan chains
    :header-rows: 1
