@@ -1,7 +1,17 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-NUM_CORES ?= 4
 OPENROAD ?= openroad
+
+# THREADS
+# Every stage of a level runs at one thread count, so that a rerun repeats its result: 8 for the
+# tile as in r15 and 7 for the top as in r16. The count is part of each level's floorplan stamp, so
+# the stages from the floorplan on are redone at another count. Synthesis wrote the same tile
+# database at 3 and 8 threads and is left out. NUM_CORES is refused to keep the counts in one place.
+TILE_THREADS ?= 8
+TOP_THREADS ?= 7
+ifeq ($(origin NUM_CORES),command line)
+$(error NUM_CORES is not read; the flow runs at TILE_THREADS=$(TILE_THREADS) and TOP_THREADS=$(TOP_THREADS))
+endif
 
 BUILD_DIR := $(CURDIR)/build
 PLATFORM_DIR := $(BUILD_DIR)/platform/asap7
@@ -12,25 +22,55 @@ PLATFORM_READY := $(BUILD_DIR)/platform/asap7.ready
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+THREADS_sart_tile = $(TILE_THREADS)
+THREADS_sart = $(TOP_THREADS)
 
 # $(call orfs,LEVEL) runs ORFS on flow/LEVEL/config.mk, with its outputs in build/LEVEL.
-orfs = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1)
+orfs = $(ORFS) NUM_CORES=$(THREADS_$(1)) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1)
 results = $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 RTL := $(wildcard rtl/*.sv)
 orfs_var = $(shell $(call orfs,$(1)) print-$(2) | sed -n 's/^$(2): *//p')
 
 .PHONY: all platform tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views check-withdrawn check-withdrawn-case \
-	check-floorplan-tile clean-tile
+	check-floorplan-tile clean-tile adopt-stamps
 
 all: tile-place
+
+# STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Its result depends on a
+# stamp, which lists the sha256 of the stage's committed inputs and of the stamp of the stage before.
+# The stamp rule always runs, but rewrites the stamp only when that list changes. The result of the
+# stage before is an order-only prerequisite: it changes only when its own stamp does, so no database
+# is hashed. Settings that make passes to the tools go in as STAMP_SETTINGS. Stamps are written under
+# make -n too, so that a dry run lists only the stages that would run.
+STAMPS := $(BUILD_DIR)/stamps
+STAMP_SETTINGS = none
+
+# Paths inside the checkout are listed relative to it, so that a stamp does not depend on where the
+# checkout stands.
+$(STAMPS)/%.sha256: FORCE
+	+@flow/stamp.sh $@ '$(STAMP_SETTINGS)' $(patsubst $(CURDIR)/%,%,$(filter-out FORCE,$^))
+
+FORCE:
+
+# ADOPTING A BUILD FOLDER
+# Results built before the stamps existed are adopted by a dry run of ADOPT_TARGETS that dates every
+# new stamp to the epoch. It is safe only when each result present was built from the present content
+# of its inputs, at the pinned thread counts, and while no stage runs in the build folder.
+ADOPT_TARGETS ?= tile-final tile-views top-final top-eco
+
+adopt-stamps:
+	$(MAKE) --no-print-directory -n STAMP_ADOPT=1 $(ADOPT_TARGETS)
 
 # PLATFORM
 platform: $(PLATFORM_READY)
 
-$(PLATFORM_READY): flow/platform.sh
+$(STAMPS)/platform.sha256: private STAMP_SETTINGS = FLOW_HOME=$(FLOW_HOME)
+$(STAMPS)/platform.sha256: flow/platform.sh
+
+$(PLATFORM_READY): $(STAMPS)/platform.sha256
 	flow/platform.sh $(PLATFORM_DIR)
 	touch $@
 
@@ -38,6 +78,7 @@ $(PLATFORM_READY): flow/platform.sh
 # Each target reruns its stage from the database of the stage before, when any of its inputs changed.
 # Synthesis settings live in flow/common.mk, so a change to the tile's config.mk starts at the floorplan.
 TILE := $(call results,sart_tile)
+TILE_STAMPS := $(STAMPS)/sart_tile
 
 tile-synth: $(TILE)/1_synth.odb
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -46,30 +87,46 @@ tile-cts: $(TILE)/4_cts.odb
 tile-route: $(TILE)/5_route.odb
 tile-final: $(TILE)/6_final.gds
 
-$(TILE)/1_synth.odb: $(PLATFORM_READY) designs/sart_tile.json $(call sources,sart_tile) \
-		constraints/sart_tile.func.sdc flow/common.mk
+$(TILE_STAMPS)_1_synth.sha256: private STAMP_SETTINGS = dont_use $(DONT_USE_CELLS)
+$(TILE_STAMPS)_1_synth.sha256: $(STAMPS)/platform.sha256 designs/sart_tile.json $(call sources,sart_tile) \
+	constraints/sart_tile.func.sdc flow/common.mk
+
+$(TILE)/1_synth.odb: $(TILE_STAMPS)_1_synth.sha256 | $(PLATFORM_READY)
 	$(call orfs,sart_tile) clean_synth
 	$(call orfs,sart_tile) synth
 
-$(TILE)/2_floorplan.odb: $(TILE)/1_synth.odb flow/sart_tile/config.mk flow/sart_tile/floorplan.tcl flow/scan_swap.tcl \
-		flow/sart_tile/pins.tcl flow/sart_tile/macro_place.tcl flow/sart_tile/pdn.tcl
+$(TILE_STAMPS)_2_floorplan.sha256: private STAMP_SETTINGS = threads $(TILE_THREADS)
+$(TILE_STAMPS)_2_floorplan.sha256: $(TILE_STAMPS)_1_synth.sha256 flow/sart_tile/config.mk flow/sart_tile/floorplan.tcl \
+	flow/scan_swap.tcl flow/sart_tile/pins.tcl flow/sart_tile/macro_place.tcl flow/sart_tile/pdn.tcl
+
+$(TILE)/2_floorplan.odb: $(TILE_STAMPS)_2_floorplan.sha256 | $(TILE)/1_synth.odb
 	$(call orfs,sart_tile) do-floorplan
 
-$(TILE)/3_place.odb: $(TILE)/2_floorplan.odb flow/scan_stitch.tcl
+$(TILE_STAMPS)_3_place.sha256: $(TILE_STAMPS)_2_floorplan.sha256 flow/scan_stitch.tcl
+
+$(TILE)/3_place.odb: $(TILE_STAMPS)_3_place.sha256 | $(TILE)/2_floorplan.odb
 	$(call orfs,sart_tile) do-place
 	$(call orfs,sart_tile) 3_place.odb.def 3_place.odb.v
 
-$(TILE)/4_cts.odb: $(TILE)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
-		flow/sart_tile/pre_cts.tcl flow/sart_tile/post_cts.tcl
+$(TILE_STAMPS)_4_cts.sha256: $(TILE_STAMPS)_3_place.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
+	flow/sart_tile/pre_cts.tcl flow/sart_tile/post_cts.tcl
+
+$(TILE)/4_cts.odb: $(TILE_STAMPS)_4_cts.sha256 | $(TILE)/3_place.odb
 	$(call orfs,sart_tile) do-cts
 
-$(TILE)/5_route.odb: $(TILE)/4_cts.odb
+$(TILE_STAMPS)_5_route.sha256: $(TILE_STAMPS)_4_cts.sha256
+
+$(TILE)/5_route.odb: $(TILE_STAMPS)_5_route.sha256 | $(TILE)/4_cts.odb
 	$(call orfs,sart_tile) do-route
 
-$(TILE)/6_final.odb: $(TILE)/5_route.odb
+$(TILE_STAMPS)_6_final.sha256: $(TILE_STAMPS)_5_route.sha256
+
+$(TILE)/6_final.odb: $(TILE_STAMPS)_6_final.sha256 | $(TILE)/5_route.odb
 	$(call orfs,sart_tile) do-finish
 
-$(TILE)/6_final.gds: $(TILE)/6_final.odb
+$(TILE_STAMPS)_6_final_gds.sha256: $(TILE_STAMPS)_6_final.sha256
+
+$(TILE)/6_final.gds: $(TILE_STAMPS)_6_final_gds.sha256 | $(TILE)/6_final.odb
 	$(call orfs,sart_tile) do-gds
 
 clean-tile:
@@ -78,7 +135,7 @@ clean-tile:
 # TILE VIEWS
 # The top reads the abstract, the netlist and one timing model per corner beside the tile's results.
 # They come from TILE_VIEW_STAGE, the routed tile with its SPEF. CI, which stops at placement, writes
-# them from the placed tile. flow/sart.mk names the view files as its own targets, so a stamp stands for them.
+# them from the placed tile. flow/sart.mk names the view files as its own targets, so a marker file stands for them.
 TILE_VIEW_STAGE ?= 6_final
 TILE_VIEW_SPEF ?= $(TILE)/$(TILE_VIEW_STAGE).spef
 TILE_VIEW_LOGS := $(BUILD_DIR)/sart_tile/logs/asap7/sart_tile/base
@@ -87,16 +144,18 @@ TILE_VIEW_LOGS := $(BUILD_DIR)/sart_tile/logs/asap7/sart_tile/base
 # every model the slow corner's clock-to-output.
 tile_model = VIEW_DB=$(TILE)/$(TILE_VIEW_STAGE).odb VIEW_SPEF=$(TILE_VIEW_SPEF) VIEW_DIR=$(TILE) \
 	VIEW_CORNER=$(1) VIEW_LIBS='$(2)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit -log $(TILE_VIEW_LOGS)/views_$(1).log \
+	$(OPENROAD) -no_init -threads $(TILE_THREADS) -exit -log $(TILE_VIEW_LOGS)/views_$(1).log \
 	flow/sart_tile/timing_model.tcl
 
 tile-views: $(TILE)/sart_tile.views
 
-$(TILE)/sart_tile.views: $(TILE)/$(TILE_VIEW_STAGE).odb flow/sart_tile/abstract.tcl \
-		flow/sart_tile/timing_model.tcl flow/sart_tile/views.sdc
+$(TILE_STAMPS)_views.sha256: $(TILE_STAMPS)_$(TILE_VIEW_STAGE).sha256 flow/sart_tile/abstract.tcl \
+	flow/sart_tile/timing_model.tcl flow/sart_tile/views.sdc
+
+$(TILE)/sart_tile.views: $(TILE_STAMPS)_views.sha256 | $(TILE)/$(TILE_VIEW_STAGE).odb
 	rm -f $@
-	VIEW_DB=$< VIEW_DIR=$(TILE) \
-	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit -log $(TILE_VIEW_LOGS)/views_abstract.log \
+	VIEW_DB=$(TILE)/$(TILE_VIEW_STAGE).odb VIEW_DIR=$(TILE) \
+	  $(OPENROAD) -no_init -threads $(TILE_THREADS) -exit -log $(TILE_VIEW_LOGS)/views_abstract.log \
 	  flow/sart_tile/abstract.tcl
 	$(call tile_model,slow,$(call orfs_var,sart_tile,SLOW_LIB_FILES))
 	$(call tile_model,fast,$(call orfs_var,sart_tile,FAST_LIB_FILES))
@@ -123,7 +182,7 @@ check-floorplan-tile:
 	MAX_ROUTING_LAYER=$(call orfs_var,sart_tile,MAX_ROUTING_LAYER) \
 	MACRO_ROWS_HALO_X=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_X) \
 	MACRO_ROWS_HALO_Y=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_Y) \
-	$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan_tile.tcl
+	$(OPENROAD) -no_init -threads $(TILE_THREADS) -exit scripts/check_floorplan_tile.tcl
 
 -include flow/sart.mk
 
@@ -132,7 +191,7 @@ check-floorplan-tile:
 # chain table beside its own.
 SCAN_SHIFT := $(BUILD_DIR)/scan_shift
 SCAN_NETLIST ?= 6_final.v
-scan_shift = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) scripts/scan_shift.sh
+scan_shift = PLATFORM_DIR=$(PLATFORM_DIR) scripts/scan_shift.sh
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-case
 

@@ -606,6 +606,40 @@ floorplan with the synthesized cell counts (run r06) the chosen grid gave
 rail, the worst at the spine's east end. All of them are estimates until sign-off's ``ir`` runs on the routed
 top with the tiles' own power.
 
+Flow
+----
+
+Each level is built by the flow in stages, from synthesis through the
+floorplan, placement, the clock tree, routing and the final report to GDS.
+Each stage starts from the database of the stage before, and the top's ECO
+adds three stages on its routed database.
+
+A stage is redone when the content of its inputs changes, not their dates.
+The inputs of a stage are its committed files (RTL, constraints,
+configuration and hook scripts), the settings that make passes to the tools
+and the database of the stage before. That database is fixed by the inputs
+of its own stage, as long as the tools repeat their results, so the inputs
+of stage n are fixed by the files and settings of stages 1 to n. A stamp
+for each stage, the sha256 of its own files and settings together with the
+stamp of the stage before, therefore changes exactly when the stage's
+inputs do, and no database has to be hashed. Make compares each result with
+its stamp, and a stamp is rewritten only when its content differs, so a
+checkout or a refactor that leaves the files as they were costs no run. The
+tile's views and GDS enter the top's stamps by their own hashes, because
+the top may read them from another build folder.
+
+A placer or router run at another thread count need not give the same
+layout, so each level runs at one count, 8 threads for the tile as in r15
+and 7 for the top as in r16. The count is part of each level's floorplan
+stamp. Synthesis wrote the same tile database at 3 and at 8 threads, so
+its stamp leaves the count out. The ECO of r16 ran at 14 threads, and a
+rerun at 7 need not repeat its figures.
+
+A stamp holds the inputs last seen, not those of the result. Reverting an
+edit therefore redoes the stage again, even when only a dry run saw the
+edit, because dry runs write stamps too. An input edited while its own
+stage runs is missed, as it was with dates.
+
 Budgets
 -------
 

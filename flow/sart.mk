@@ -4,6 +4,7 @@
 # The top reads the tile as a hardened macro: the abstract and the timing views that the partition flow
 # writes beside its results. Each target reruns its stage when any of its inputs changed.
 TOP := $(call results,sart)
+TOP_STAMPS := $(STAMPS)/sart
 TOP_POWER := $(BUILD_DIR)/sart/power
 TILE_VIEWS ?= $(call results,sart_tile)
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,sart_tile.lef sart_tile_slow.lib sart_tile_fast.lib)
@@ -20,29 +21,47 @@ $(TILE_VIEW_FILES):
 	@echo "error: $@ is missing; the partition flow must write the tile's abstract and timing views first" >&2
 	@exit 1
 
-$(TOP)/1_synth.odb: $(PLATFORM_READY) $(RTL) $(TILE_VIEW_FILES) constraints/sart.func.sdc flow/common.mk
+# The tile's views and GDS are hashed, since they may come from another build folder.
+$(TOP_STAMPS)_1_synth.sha256: private STAMP_SETTINGS = dont_use $(DONT_USE_CELLS)
+$(TOP_STAMPS)_1_synth.sha256: $(STAMPS)/platform.sha256 designs/sart.json $(RTL) $(TILE_VIEW_FILES) \
+	constraints/sart.func.sdc flow/common.mk
+
+$(TOP)/1_synth.odb: $(TOP_STAMPS)_1_synth.sha256 | $(PLATFORM_READY)
 	$(top_orfs) clean_synth
 	$(top_orfs) synth
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.odb flow/sart/config.mk flow/sart/floorplan.tcl flow/sart/pins.tcl flow/sart/spine.tcl flow/scan_swap.tcl \
-		flow/sart/tapcell.tcl flow/sart/pdn.tcl
+$(TOP_STAMPS)_2_floorplan.sha256: private STAMP_SETTINGS = threads $(TOP_THREADS)
+$(TOP_STAMPS)_2_floorplan.sha256: $(TOP_STAMPS)_1_synth.sha256 flow/sart/config.mk flow/sart/floorplan.tcl flow/sart/pins.tcl \
+	flow/sart/spine.tcl flow/scan_swap.tcl flow/sart/tapcell.tcl flow/sart/pdn.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP_STAMPS)_2_floorplan.sha256 | $(TOP)/1_synth.odb
 	$(top_orfs) do-floorplan
 
-$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb flow/scan_stitch.tcl
+$(TOP_STAMPS)_3_place.sha256: $(TOP_STAMPS)_2_floorplan.sha256 flow/scan_stitch.tcl
+
+$(TOP)/3_place.odb: $(TOP_STAMPS)_3_place.sha256 | $(TOP)/2_floorplan.odb
 	$(top_orfs) do-place
 	$(top_orfs) 3_place.odb.v
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
-		flow/sart/pre_cts.tcl flow/sart/post_cts.tcl
+$(TOP_STAMPS)_4_cts.sha256: $(TOP_STAMPS)_3_place.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/clock_arrival.tcl \
+	flow/sart/pre_cts.tcl flow/sart/post_cts.tcl
+
+$(TOP)/4_cts.odb: $(TOP_STAMPS)_4_cts.sha256 | $(TOP)/3_place.odb
 	$(top_orfs) do-cts
 
-$(TOP)/5_route.odb: $(TOP)/4_cts.odb
+$(TOP_STAMPS)_5_route.sha256: $(TOP_STAMPS)_4_cts.sha256
+
+$(TOP)/5_route.odb: $(TOP_STAMPS)_5_route.sha256 | $(TOP)/4_cts.odb
 	$(top_orfs) do-route
 
-$(TOP)/6_final.odb: $(TOP)/5_route.odb
+$(TOP_STAMPS)_6_final.sha256: $(TOP_STAMPS)_5_route.sha256
+
+$(TOP)/6_final.odb: $(TOP_STAMPS)_6_final.sha256 | $(TOP)/5_route.odb
 	$(top_orfs) do-finish
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TILE_VIEWS)/6_final.gds
+$(TOP_STAMPS)_6_final_gds.sha256: $(TOP_STAMPS)_6_final.sha256 $(TILE_VIEWS)/6_final.gds
+
+$(TOP)/6_final.gds: $(TOP_STAMPS)_6_final_gds.sha256 | $(TOP)/6_final.odb
 	$(top_orfs) do-gds
 
 # ECO
@@ -55,23 +74,32 @@ ECO_VARIANT ?= eco
 TOP_ECO := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO_VARIANT)
 TOP_FINAL := $(TOP_ECO)
 top_eco_orfs = $(top_orfs) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_STAMPS := $(STAMPS)/sart_$(ECO_VARIANT)
+ECO_MARGIN := 8
 
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_1_fill.odb: $(TOP)/6_final.odb flow/eco.tcl constraints/sart.func.sdc
+$(ECO_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = margin $(ECO_MARGIN)
+$(ECO_STAMPS)_6_1_fill.sha256: $(TOP_STAMPS)_6_final.sha256 flow/eco.tcl constraints/sart.func.sdc
+
+$(TOP_ECO)/6_1_fill.odb: $(ECO_STAMPS)_6_1_fill.sha256 | $(TOP)/6_final.odb
 	mkdir -p $(TOP_ECO)
 	cp $(TOP)/6_final.odb $(TOP_ECO)/6_0_routed.odb
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_0_routed.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_route.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(TOP)/6_final.spef ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=8 run
+	  ECO_SPEF=$(TOP)/6_final.spef ECO_SETUP_MARGIN=$(ECO_MARGIN) ECO_HOLD_MARGIN=$(ECO_MARGIN) run
 	test -f $@
 
-$(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb
+$(ECO_STAMPS)_6_final.sha256: $(ECO_STAMPS)_6_1_fill.sha256
+
+$(TOP_ECO)/6_final.odb: $(ECO_STAMPS)_6_final.sha256 | $(TOP_ECO)/6_1_fill.odb
 	$(top_eco_orfs) do-6_final.sdc do-6_report
 
-$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.odb $(TILE_VIEWS)/6_final.gds
+$(ECO_STAMPS)_6_final_gds.sha256: $(ECO_STAMPS)_6_final.sha256 $(TILE_VIEWS)/6_final.gds
+
+$(TOP_ECO)/6_final.gds: $(ECO_STAMPS)_6_final_gds.sha256 | $(TOP_ECO)/6_final.odb
 	$(top_eco_orfs) do-gds
 
 clean-top:
@@ -83,7 +111,7 @@ clean-top:
 top-bumps: $(TOP)/2_floorplan.odb flow/sart/bumps.tcl
 	mkdir -p $(TOP_POWER)
 	FLOOR_DB=$(TOP)/2_floorplan.odb POWER_DIR=$(TOP_POWER) SUPPLY_VOLTS=0.70 BUMPS_TOML=signoff/sart.power.toml \
-	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit -log $(TOP_POWER)/bumps.log flow/sart/bumps.tcl
+	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit -log $(TOP_POWER)/bumps.log flow/sart/bumps.tcl
 
 # EARLY IR
 # Static drop on the floorplan's grid, fed at the same bump points as sign-off.
@@ -91,7 +119,7 @@ top-ir-early: top-bumps flow/sart/ir_early.tcl
 	FLOOR_DB=$(TOP)/2_floorplan.odb POWER_DIR=$(TOP_POWER) SUPPLY_VOLTS=0.70 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) LIMITS_FILE=signoff/sart.limits.toml \
 	  TYPICAL_LIBS="$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*)" \
-	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit -log $(TOP_POWER)/ir_early.log flow/sart/ir_early.tcl
+	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit -log $(TOP_POWER)/ir_early.log flow/sart/ir_early.tcl
 
 # PICTURES
 # The routed layout of each level, for the run records.
@@ -107,4 +135,4 @@ tile-picture: $(TILE)/6_final.odb flow/picture.tcl
 
 # CHECKS
 check-floorplan-top: $(TOP)/3_place.odb
-	PLACED_DB=$(TOP)/3_place.odb $(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan_top.tcl
+	PLACED_DB=$(TOP)/3_place.odb $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit scripts/check_floorplan_top.tcl

@@ -85,6 +85,28 @@ signed off.
 | `make top-final` | the top to GDS on the tile's views |
 | `make top-eco` | the timing ECO on the routed top, which sign-off reads |
 | `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; it takes about three hours and runs outside CI, and it has not been run as one command (runs r15 and r16 ran its stages one by one) |
+| `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
+
+A stage is redone when the content of its inputs changes, not their dates.
+Its stamp in `build/stamps` holds the hashes of those inputs (plan, section
+Flow), and a dry run (`make -n`) writes the stamps and lists only the stages
+that would run. The tile runs at `TILE_THREADS=8` and the top at
+`TOP_THREADS=7`. `NUM_CORES` is refused, so that every run of a level uses
+the same count.
+
+A build folder whose results were built before the stamps existed is
+adopted once with `make adopt-stamps`. It does a dry run of
+`ADOPT_TARGETS` (by default `tile-final tile-views top-final top-eco`, and
+only the targets that the folder holds should be named), which dates each
+missing stamp to the epoch, so that the results present count as built from
+the present inputs, and prints what would still run. Stamps that exist are left alone,
+so adoption never hides a change that a stamp has recorded. It is safe
+only when each result present was built from the present content of its
+inputs at the pinned thread counts, for example when a dry run with the
+former date rules listed no stage and no input was edited since, and while
+no stage runs in that folder. When only a dry run saw an edit that was
+then reverted, the results still match their inputs, and under the same
+conditions the level's stamps can be removed and adopted again.
 
 The test command, which CI runs, is:
 
