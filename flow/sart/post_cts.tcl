@@ -4,6 +4,8 @@
 # that tree, close to the registers that it exchanges data with. The clock path up to the tap is then
 # common to both ends of those paths, and OCV acts only on what lies below it. The tap and the cells
 # after it are the tree's own buffers, so the branch follows the tree from corner to corner.
+# ORFS sources this file inside a proc, and the procs below share these through the global scope.
+global block db dbu clock_port clock_net tile_net buffer repeater_pitch tolerance feeds feed_rate clock_nets
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -224,34 +226,45 @@ proc feed_estimate {net x y} {
   return [expr {$rate * (abs($x - $from_x) + abs($y - $from_y)) / $dbu}]
 }
 
-# The tap for a group of registers: the net on their clock paths, reached at (x, y) no later than the
-# latest arrival allowed, that the most of them share for the longest time.
+# The tap for a group of registers: among the nets on their clock paths that reach (x, y) no later
+# than the latest arrival allowed, the one that leaves the most clock path common to the tap and the
+# registers, summed over the registers.
 proc choose_tap {terms latest x y} {
   upvar #0 clock_net clock_net
-  set coverage [dict create]
+  set paths {}
   set arrivals [dict create]
   foreach term $terms {
-    foreach step [open_nets [clock_path $term]] {
-      lassign $step net arrival
-      dict incr coverage $net
-      dict set arrivals $net $arrival
+    set path [open_nets [clock_path $term]]
+    lappend paths $path
+    foreach step $path {
+      dict set arrivals {*}$step
     }
   }
-  set best ""
+  set best $clock_net
   set best_score -1
-  dict for {net count} $coverage {
-    set arrival [dict get $arrivals $net]
+  dict for {net arrival} $arrivals {
     if {$arrival eq "" || $arrival + [feed_estimate $net $x $y] > $latest} {
       continue
     }
-    set score [expr {$count * $arrival}]
+    set above [dict create]
+    foreach step [open_nets [clock_path [$net getFirstOutput]]] {
+      dict set above {*}$step
+    }
+    set score 0.0
+    foreach path $paths {
+      set common 0.0
+      foreach step $path {
+        if {![dict exists $above [lindex $step 0]]} {
+          break
+        }
+        set common [lindex $step 1]
+      }
+      set score [expr {$score + $common}]
+    }
     if {$score > $best_score} {
       set best $net
       set best_score $score
     }
-  }
-  if {$best eq ""} {
-    set best $clock_net
   }
   return $best
 }
@@ -317,22 +330,47 @@ foreach term [$tile_net getITerms] {
 set spine [spine_band $block]
 set spine_y [expr {([lindex $spine 0] + [lindex $spine 1]) / 2}]
 
+# Registers that serve every column (the decoder's broadcast, the sequencer, the reset copy) would
+# pull each tap up to the root, so a column's partners are the registers that no other column
+# shares, such as its spine adders, when there are enough of them.
+set column_sets [dict create]
+set shared [dict create]
+foreach column [dict keys $columns] {
+  set partners {}
+  foreach term [dict get $columns $column] {
+    lappend partners {*}[partner_pins [$term getInst]]
+  }
+  set partners [lsort -unique $partners]
+  if {[llength $partners] == 0} {
+    utl::error FLW 953 "No register exchanges data with the tiles of column $column."
+  }
+  dict set column_sets $column $partners
+  foreach pin $partners {
+    dict incr shared [get_full_name $pin]
+  }
+}
+
 set column_drivers {}
 set column_partners [dict create]
 foreach column [dict keys $columns] {
   set terms [dict get $columns $column]
   set x 0
-  set partners {}
   foreach term $terms {
     set box [$term getBBox]
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend partners {*}[partner_pins [$term getInst]]
   }
   set x [expr {$x / [llength $terms]}]
-  set partners [lsort -unique $partners]
-  if {[llength $partners] == 0} {
-    utl::error FLW 953 "No register exchanges data with the tiles of column $column."
+  set all_partners [dict get $column_sets $column]
+  set partners {}
+  foreach pin $all_partners {
+    if {[dict get $shared [get_full_name $pin]] == 1} {
+      lappend partners $pin
+    }
   }
+  if {[llength $partners] < 16} {
+    set partners $all_partners
+  }
+  utl::info FLW 941 "Column $column: [llength $partners] of [llength $all_partners] partner registers its own."
   set net [new_clock_net clknet_tiles_column$column]
   foreach term $terms {
     $term disconnect

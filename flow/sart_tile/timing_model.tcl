@@ -25,10 +25,89 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 
+# MODEL
+write_timing_model -library_name sart_tile_$corner -cell_name sart_tile \
+  $::env(VIEW_DIR)/sart_tile_$corner.lib
+
+# INPUT CHECKS UNDER OCV
+# write_timing_model sets the derates aside, and the top's derates reach the model's delay arcs but
+# not its setup and hold checks, so the model alone would time the tile's inputs without OCV on the
+# tile's own clock tree and input paths. In r16 that read the inputs up to 25 ps better in setup and
+# 41 ps better in hold than the tile's own sign-off. Each input is timed again here with sign-off's
+# derates, from an input delay of 0, and each check keeps the larger of the two figures.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set memories [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
+if {[llength $memories] > 0} {
+  set_timing_derate -early -cell_delay 0.90 $memories
+  set_timing_derate -late -cell_delay 1.10 $memories
+}
+set view $::env(VIEW_DIR)/sart_tile_$corner.lib
+set clock [get_clocks clk]
+set period [get_property $clock period]
+set inputs [all_inputs -no_clocks]
+set_input_delay -clock $clock 0 $inputs
+set margins [dict create]
+foreach port $inputs {
+  foreach edge {rise fall} {
+    set setup_slack [get_property $port slack_max_$edge]
+    set hold_slack [get_property $port slack_min_$edge]
+    if {[string is double -strict $setup_slack] && abs($setup_slack) < 1e20} {
+      dict set margins "[get_name $port] setup_rising $edge" [expr {$period - $setup_slack}]
+    }
+    if {[string is double -strict $hold_slack] && abs($hold_slack) < 1e20} {
+      dict set margins "[get_name $port] hold_rising $edge" [expr {-$hold_slack}]
+    }
+  }
+}
+
+set channel [open $view]
+set lines [split [read $channel] \n]
+close $channel
+set pin ""
+set check ""
+set edge ""
+set raised 0
+set largest 0.0
+set largest_at ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> check]} {
+    if {[regexp {^(setup|hold)_falling$} $check]} {
+      error "$pin has a $check check, which the margins above, taken on rising edges, do not cover"
+    }
+  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+  } elseif {$edge ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\).*)$} $line -> head value tail]} {
+    set key "$pin $check $edge"
+    if {![dict exists $margins $key]} {
+      error "no figure under OCV for the $check $edge check of $pin"
+    }
+    set margin [dict get $margins $key]
+    if {$margin > $value} {
+      lset lines $index [format {%s%.5f%s} $head $margin $tail]
+      incr raised
+      if {$margin - $value > $largest} {
+        set largest [expr {$margin - $value}]
+        set largest_at $key
+      }
+    }
+    set edge ""
+  }
+}
+set channel [open $view w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+utl::info FLW 972 "$raised input checks of sart_tile_$corner raised for OCV, by up to [format %.2f $largest] ps ($largest_at)."
+
 # PORT REGISTER INSERTION
 # The top aims each tile's clock pin so that the tile's port registers, and not its latest register,
 # arrive with the top registers they exchange data with. The figure is their mean clock latency at
-# this corner, beside the model.
+# this corner, beside the model. It is taken after the model is written, because a timing update
+# before write_timing_model leaves the outputs' 5 fF in the clock-to-output arcs.
 if {$stage >= 4} {
   source [file join [file dirname [info script]] .. clock_arrival.tcl]
   sta::worst_slack_cmd max
@@ -55,10 +134,6 @@ if {$stage >= 4} {
   utl::info FLW 971 [format "%d port registers of sart_tile at corner %s: mean clock latency %.1f ps." \
     [llength $port_clock_pins] $corner [expr {$port_insertion * 1e12}]]
 }
-
-# MODEL
-write_timing_model -library_name sart_tile_$corner -cell_name sart_tile \
-  $::env(VIEW_DIR)/sart_tile_$corner.lib
 
 # INPUT TRANSITION
 # write_timing_model gives each input one scalar setup and hold figure, taken at the ideal transition
