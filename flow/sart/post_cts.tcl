@@ -185,8 +185,9 @@ proc open_nets {path} {
 
 # FEEDS
 # A branch root is fed from its tap through a repeater every 80 um, the tree's own buffer, so that the
-# feed scales with corner as the tree does. Choosing a tap counts 0.35 ps per um of feed at SS.
-set feed_rate 0.35e-12
+# feed scales with corner as the tree does. Choosing a tap counts 0.6 ps per um of feed at SS, as
+# measured on the east column of r17's first tree.
+set feed_rate 0.6e-12
 set feeds [dict create]
 
 proc driver_location {net} {
@@ -429,7 +430,36 @@ for {set round 0} {$round < 4} {incr round} {
   update_arrivals
 }
 
+# A column that no tap brings early enough, the east one, whose feed runs the length of the spine,
+# is met by delaying the rest of the tree: a stage in front of each of its roots at a time.
 set stage 0
+set tree_roots {}
+set branch_cells $column_drivers
+dict for {name repeaters} $feeds {
+  lappend branch_cells {*}$repeaters
+}
+foreach term [$clock_net getITerms] {
+  if {[$term isInputSignal] && [$term getInst] ni $branch_cells} {
+    lappend tree_roots $term
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set latest_gap 0.0
+  foreach driver $column_drivers {
+    set partners [lindex [dict get $column_partners [$driver getName]] 0]
+    set late [expr {[mean_arrival [column_pins $driver]] + $insertion - [mean_arrival $partners]}]
+    set latest_gap [expr {max($latest_gap, $late)}]
+  }
+  if {$latest_gap <= $tolerance} {
+    break
+  }
+  foreach term $tree_roots {
+    add_delay_stage $term tree_delay[incr stage]
+  }
+  update_arrivals
+}
+utl::info FLW 945 "$stage delay stages in front of the [llength $tree_roots] roots of the register tree."
+
 for {set round 0} {$round < 40} {incr round} {
   set padded 0
   foreach driver $column_drivers {
