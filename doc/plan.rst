@@ -466,19 +466,26 @@ built by script after it.
   other, 77 ps at SS. The tiles' clock pins are taken off the tree before
   it is built. After it, each column of tiles gets one buffer in the spine
   that drives its north and south tile, and that buffer is fed from a tap
-  inside the tree. The tap is the ungated tree net that the registers
-  exchanging data with the column's tiles (found from the tiles' pins by
-  fanin and fanout) share for the longest time, early enough for the feed,
-  the buffer and the tile's insertion to follow. The feed has a repeater
-  every 80 um, the tree's own buffer, so it scales with corner as the tree
-  does; choosing a tap counts 0.35 ps per um of feed at SS. A column that
-  arrives late takes a tap higher up, and delay stages in front of the
-  column buffer bring the tiles' port registers to the mean of their
-  partner registers at SS. The tile's insertion is the mean clock latency
-  of its port registers (the registers behind its data inputs and in front
-  of its outputs), which the tile's view writer puts beside each model
-  (``sart_tile_<corner>.insertion``, 252.3 ps at SS on the routed tile). The
-  view's largest insertion (275.9 ps) put the tile's input registers about
+  inside the tree. A column's partners are the registers that its tiles
+  exchange data with (found from the tiles' pins by fanin and fanout) and
+  that no other column shares, such as its spine adders. Registers that
+  serve every column, the decoder's broadcast and the sequencer among them,
+  would otherwise pull every tap up to the root. The tap is the ungated
+  tree net that leaves the most clock path common to it and the partners,
+  summed over the partners, among those early enough for the feed, the
+  buffer and the tile's insertion to follow. The feed has a repeater every
+  80 um, the tree's own buffer, so it scales with corner as the tree does.
+  Choosing a tap counts 0.6 ps per um of feed at SS, as measured on the
+  east column. A column that arrives late takes a tap higher up. If even
+  the clock pin buffer is too late, as for the east column, whose feed runs
+  the length of the spine, the register tree's roots are delayed a stage
+  at a time. Delay stages in front of each column buffer then bring the
+  tiles' port registers to the mean of their partners at SS. The tile's
+  insertion is the mean clock latency of its port registers (the registers
+  behind its data inputs and in front of its outputs) with sign-off's late
+  derate, which the tile's view writer puts beside each model
+  (``sart_tile_<corner>.insertion``, 264.9 ps at SS). The view's largest
+  insertion (275.9 ps without derate) put the tile's input registers about
   24 ps early in r16.
 - Port branches (top). The tree builder reaches the spine's ends through
   long branch wires, which put the ingest input registers up to 150 ps
