@@ -1,4 +1,4 @@
-.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-route top-final top-eco top-ir-early top-picture tile-picture check-floorplan-top clean-top
+.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-route top-final top-eco top-ir-early top-picture tile-picture top-gds-picture check-floorplan-top clean-top
 
 # TOP
 # The top reads the tile as a hardened macro: the abstract and the timing views that the partition flow
@@ -132,6 +132,11 @@ top-picture: $(TOP_FINAL)/6_final.odb flow/picture.tcl
 
 tile-picture: $(TILE)/6_final.odb flow/picture.tcl
 	$(call picture,$<,sart_tile_routed.png,0.3)
+
+# The README's picture comes from the merged GDS, so that the tiles show their contents.
+top-gds-picture: $(TOP_FINAL)/6_final.gds flow/gds_picture.py
+	mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) flow/gds_picture.py $< $(PICTURE_DIR)/sart_gds.png 640
 
 # CHECKS
 check-floorplan-top: $(TOP)/3_place.odb
