@@ -185,6 +185,7 @@ check-floorplan-tile:
 	$(OPENROAD) -no_init -threads $(TILE_THREADS) -exit scripts/check_floorplan_tile.tcl
 
 -include flow/sart.mk
+include flow/handoff.mk
 
 # SCAN SHIFT
 # Shift simulation through every chain of a level's gate netlist. The top reads the tile's netlist and
@@ -311,6 +312,21 @@ flat-timing-case:
 	@$(call expect_failure,$(call flat_timing,slow,func,SDC_FILE=tests/cases/flat_timing_tight.sdc), \
 	  $(CHECKS_DIR)/flat_timing_case_slack.log,^FAIL.* worst setup slack)
 
+# LANE EQUIVALENCE
+# A lane mutant that no bench run can catch is called equivalent only after this proof. The case shuts
+# the write gate, which the proof must refute.
+LANE_PROOF_DIR ?= $(CHECKS_DIR)/lane_equivalence
+
+.PHONY: lane-equivalence lane-equivalence-case
+
+lane-equivalence:
+	$(PYTHON_EXE) scripts/lane_equivalence.py write_gate_open $(LANE_PROOF_DIR)/write_gate_open
+
+lane-equivalence-case:
+	mkdir -p $(LANE_PROOF_DIR)
+	@$(call expect_failure,$(PYTHON_EXE) scripts/lane_equivalence.py write_gate_shut $(LANE_PROOF_DIR)/write_gate_shut, \
+	  $(LANE_PROOF_DIR)/case.log,FAIL write_gate_shut is not equivalent)
+
 # RESET SIMULATION
 # Four-state Icarus runs from an all-unknown start, with each reset held for the minimum that the
 # interface note gives: both resets and each alone at the top, and the tile's RTL. The cases hold
@@ -350,7 +366,8 @@ check-withdrawn-gds-case:
 # failed.
 SIGNOFF_CHECKS := scan-shift-tile scan-shift-top scan-shift-case reset-sim reset-sim-case \
 	slvt-share slvt-share-case flat-timing flat-timing-case check-withdrawn check-withdrawn-case \
-	check-withdrawn-gds check-withdrawn-gds-case check-floorplan-tile check-floorplan-top floorplan-figures-case
+	check-withdrawn-gds check-withdrawn-gds-case check-floorplan-tile check-floorplan-top floorplan-figures-case \
+	lane-equivalence lane-equivalence-case
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
 
 .PHONY: signoff signoff-levels signoff-checks

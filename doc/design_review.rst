@@ -6,7 +6,7 @@ working concrete cases through it: budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second pass over
 the plan added cases 14 to 18. Cases 19 and 20 come from the top's first
 sign-off run, and cases 21 to 24 from a review of the changes that followed
-it. Each row gives the failing case, its
+it. Case 25 comes from the mutant runs. Each row gives the failing case, its
 severity, the fix now in the plan or the interface note, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs in the
 design file.
@@ -206,3 +206,15 @@ design file.
      - low
      - The interface names the multiplexer and its registered select.
      - sign-off output budget on the ``image_*`` ports (run r15)
+   * - 25
+     - The mutant that holds a lane's write clock gate open (its test
+       input stuck at 1) survives every bench run at the top.
+     - low
+     - None needed, because the gate only saves power. The write address
+       and data registers behind it reach the ray bank only in the cycle
+       after a load, when the write enable is high, so the extra loads
+       reach no lane output and no enabled bank access.
+     - ``make lane-equivalence``: a proof on the lane, with the ray bank's
+       read word shared between the original and the mutant, that every
+       lane output and every enabled bank access agree from any inputs
+       after reset (``make lane-equivalence-case`` refutes a shut gate)

@@ -102,3 +102,12 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# FAULTS
+[[fault]]
+patch = "faults/recip_buffer_swap_state.patch"
+fails = "bench"
+
+[[fault]]
+patch = "faults/pready_in_clk_reset.patch"
+fails = "bench"

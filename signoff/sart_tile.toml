@@ -56,3 +56,20 @@ load_ff = 5.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile's reset arrives registered from the top and has no synchronizer to bypass, so test_mode is read only at the top; the pin stays for the tile interface"
+
+# FAULTS
+[[fault]]
+patch = "faults/image_bank_select_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "faults/flush_spacing.patch"
+fails = "bench"
+
+[[fault]]
+name = "withdrawn_macro"
+patch = "faults/withdrawn_macro.patch"
+build = "faults/withdrawn_macro_netlist.sh"
+command = "make check-withdrawn"
+says = "name fakeram_256x128"
+needs = ["build/sart_tile/results/asap7/sart_tile/base/1_2_yosys.v", "build/sart_tile/results/asap7/sart_tile/base/3_place.odb.v", "build/sart_tile/results/asap7/sart_tile/base/3_place.odb.def"]

@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LANE = ROOT / "rtl" / "sart_lane.sv"
+HARNESS = ROOT / "tb" / "sart_lane_equivalence.sv"
+BANK_PINS = ["rclk", "wclk", "ren_in", "raddr_in", "rdata_out", "wen_in", "waddr_in", "wdata_in", "wmask_in"]
+
+# MUTANTS
+# Each is one edit of the lane's text, with the environment that the proof may assume.
+MUTANTS = {
+    "write_gate_open": {
+        "old": "    .enable    (write_load),\n    .reset     (reset),\n    .scan_en   (scan_en),",
+        "new": "    .enable    (write_load),\n    .reset     (reset),\n    .scan_en   (1'b1),",
+        "reset_cycles": 1,
+        "quiet_cycles": 0,
+    },
+    "flush_reset_high": {
+        "old": "      flush_x4  <= 1'b0;",
+        "new": "      flush_x4  <= 1'b1;",
+        "reset_cycles": 4,
+        "quiet_cycles": 4,
+    },
+    "step_reset_high": {
+        "old": "      up_x2       <= 1'b0;",
+        "new": "      up_x2       <= 1'b1;",
+        "reset_cycles": 4,
+        "quiet_cycles": 4,
+    },
+    "read_ahead_stuck": {
+        "old": "      read_next     = begin_x1 | first_x1 | step_up | step_down;",
+        "new": "      read_next     = 1'b1;",
+        "reset_cycles": 1,
+        "quiet_cycles": 0,
+    },
+    "write_gate_shut": {
+        "old": "    .enable    (write_load),",
+        "new": "    .enable    (1'b0),",
+        "reset_cycles": 1,
+        "quiet_cycles": 0,
+    },
+}
+
+
+def mutate(text, mutant):
+    if text.count(mutant["old"]) != 1:
+        sys.exit("lane_equivalence: the edit does not match the lane exactly once")
+    return text.replace(mutant["old"], mutant["new"]).replace("module sart_lane\n", "module sart_lane_mutant\n", 1)
+
+
+# The kit's gate latches its enable while the clock is low. Every enable of the lane comes from registers
+# or pins that change only after the rising edge, so a register behind a gate is a register with that
+# enable. The proof then runs on one clock, with the gate's reset and scan inputs kept in the enable.
+def gates_to_enables(text):
+    for name, body in re.findall(r"sart_clock_gate\s+(\w+)\s*\((.*?)\n  \);", text, re.S):
+        pins = {pin: value.strip() for pin, value in re.findall(r"\.(\w+)\s*\((.*)\)", body)}
+        clock = pins["gated_clk"]
+        enable = f"({pins['enable']}) | ({pins['reset']}) | ({pins['scan_en']})"
+        text = re.sub(rf"\n  sart_clock_gate\s+{name}\s*\(.*?\n  \);", f"\n  wire {clock}_open = {enable};", text,
+                      count=1, flags=re.S)
+        text = text.replace(f"always_ff @(posedge {clock}) begin", f"always_ff @(posedge clk) if ({clock}_open) begin")
+        if f"posedge {clock}" in text:
+            sys.exit(f"lane_equivalence: a register on {clock} was not converted")
+    return text
+
+
+def run(command, log):
+    with open(log, "w") as output:
+        return subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=log.parent).returncode
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("out", type=Path)
+    args = parser.parse_args()
+    mutant = MUTANTS[args.mutant]
+    if not 1 <= mutant["reset_cycles"] < 255 or not 0 <= mutant["quiet_cycles"] < 255:
+        sys.exit("lane_equivalence: the harness counts reset and quiet cycles to 254")
+    out = args.out.resolve()
+    out.mkdir(parents=True, exist_ok=True)
+
+    # SOURCES
+    lane = LANE.read_text()
+    (out / "gold.sv").write_text(gates_to_enables(lane))
+    (out / "mutant.sv").write_text(gates_to_enables(mutate(lane, mutant)))
+    (out / "bank_box.v").write_text(
+        "(* blackbox *)\n"
+        "module fakeregfile_128x64 (input rclk, input wclk, input ren_in, input [6:0] raddr_in,\n"
+        "  output [63:0] rdata_out, input wen_in, input [6:0] waddr_in, input [63:0] wdata_in,\n"
+        "  input [63:0] wmask_in);\n"
+        "endmodule\n")
+
+    # BANK PINS TO PORTS
+    rtl = ROOT / "rtl"
+    lines = [
+        "read_verilog -sv -lib bank_box.v",
+        f"read_slang --top sart_lane --top sart_lane_mutant --ignore-assertions -I{rtl} {rtl}/sart_pkg.sv "
+        f"{rtl}/sart_carry_save_product.sv {rtl}/sart_ray_bank.sv gold.sv mutant.sv",
+        "proc",
+        "flatten -nocleanup",
+        "opt_clean",
+        "expose -evert sart_lane/t:fakeregfile_128x64 sart_lane_mutant/t:fakeregfile_128x64",
+    ]
+    for module in ["sart_lane", "sart_lane_mutant"]:
+        lines.append(f"cd {module}")
+        for pin in BANK_PINS:
+            lines.append(f"rename u_bank.u_macro.{pin} bank_{pin.rsplit('_', 1)[0] if '_' in pin else pin}")
+        lines.append("cd ..")
+    lines.append("write_verilog -noattr lanes.v")
+    (out / "lanes.ys").write_text("\n".join(lines) + "\n")
+    if run(["yosys", "-q", "lanes.ys"], out / "lanes.log") != 0:
+        sys.exit(f"lane_equivalence: FAIL {args.mutant}, the lanes do not read, see {out / 'lanes.log'}")
+
+    # MITER
+    miter = [
+        "read -formal lanes.v",
+        f"read -formal {HARNESS}",
+        f"chparam -set RESET_CYCLES {mutant['reset_cycles']} -set QUIET_CYCLES {mutant['quiet_cycles']} "
+        "sart_lane_equivalence",
+        "prep -top sart_lane_equivalence",
+        "setundef -zero -init",
+        "async2sync",
+        "chformal -assume -early",
+        "formalff -setundef -clk2ff -ff2anyinit -hierarchy",
+        "chformal -live -fair -cover -remove",
+        "flatten",
+        "setundef -undriven -anyseq",
+        "opt -full",
+        "techmap",
+        "opt -fast",
+        "formalff -clk2ff -ff2anyinit",
+        "simplemap",
+        "dffunmap",
+        "aigmap",
+        "opt_clean",
+        "write_aiger -I -B -zinit -no-startoffset miter.aig",
+    ]
+    (out / "miter.ys").write_text("\n".join(miter) + "\n")
+    if run(["yosys", "-q", "miter.ys"], out / "miter.log") != 0:
+        sys.exit(f"lane_equivalence: FAIL {args.mutant}, no miter, see {out / 'miter.log'}")
+
+    # PROOF
+    # Signal correspondence merges the registers that the mutant leaves equal, then the
+    # remaining miter is proved by induction or refuted by simulation and bounded search.
+    proof = out / "proof.log"
+    run(["yosys-abc", "-c", "read_aiger miter.aig; fold; strash; scorr; dprove -r -m -j -F 2 -V 0 -A 8 -E 500"],
+        proof)
+    result = proof.read_text()
+    if "UNSATISFIABLE" in result or "Networks are equivalent" in result:
+        print(f"lane_equivalence: {args.mutant} changes no lane output and no enabled bank access")
+        return 0
+    if "not equivalent" in result or "NOT EQUIVALENT" in result:
+        print(f"lane_equivalence: FAIL {args.mutant} is not equivalent, see {proof}")
+    else:
+        print(f"lane_equivalence: FAIL {args.mutant} undecided, see {proof}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -67,6 +67,7 @@ doc/integration.rst.
 | `flow/` | technology set-up, the partition and top flows and their hook scripts (floorplan, macros, pins, power grid, scan, clock branches) |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | bad inputs that each own check must fail on |
+| `faults/` | deliberate test bugs that sign-off's fault check plants |
 | `signoff/`, `designs/` | sign-off configuration, limits and pending list, design descriptions |
 | `doc/` | the plan, the interface note, the design review and the integration notes |
 | `runs/` | run table, run records, layout pictures and sign-off figures |
@@ -84,6 +85,7 @@ signed off.
 | `make tile-final`, `make tile-views` | the partition to GDS, then its abstract, netlist and one Liberty view per corner |
 | `make top-final` | the top to GDS on the tile's views |
 | `make top-eco` | the timing ECO on the routed top, which sign-off reads |
+| `make handoff` | both levels' GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow Liberty to the top's sign-off at its ports |
 | `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; it takes about three hours and runs outside CI, and it has not been run as one command (runs r15 and r16 ran its stages one by one) |
 | `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
 
@@ -121,7 +123,11 @@ The project's own checks, each with a `-case` target that must see it fail on
 a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
 `reset-sim`, `slvt-share`, `flat-timing`, `check-withdrawn`,
 `check-withdrawn-gds`, `check-floorplan-tile`, `check-floorplan-top`
-(`floorplan-figures-case`).
+(`floorplan-figures-case`), `lane-equivalence`.
+
+Sign-off's fault check plants the patches in `faults/`, each a deliberate test
+bug in the design's own hazards, and requires the bench or
+`make check-withdrawn` to fail on each.
 
 ## Open items
 
@@ -154,13 +160,30 @@ a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
   -66.5 ps after the reroute where sign-off read -14.5 ps.
 - The scan outputs carry the last flop of each chain in `func`, which has no
   reset, so they are unknown after reset in a gate-level simulation.
-- Mutant survivors that no bench run has caught, each with the likely reason
-  (none proved): at the top, a lane's write clock gate held open (its
-  registers hold by their own enables) and the reset values of two lane
-  pipeline flags (rewritten before use); in the partition, the control's
-  `busy` stuck at 1 (a clock-gate enable only), a reciprocal buffer always
-  reading, the reset value of the active buffer (BACKWARD names it) and a
-  lane's read-ahead strobe stuck at 1.
+- Mutant survivors that no bench run has caught. Each changes only clock-gate
+  enables, memory pins in idle cycles, reads whose data no output uses or a
+  ray-bank write into an entry that is overwritten before it is read, so no
+  check at the ports can see it, and only one has a proof. At the top,
+  the write clock gate of `u_tile[5].u_lane[3]` held open is proved equivalent
+  (design review, case 25). The reset value 1 of `flush_x4` in
+  `u_tile[5].u_lane[5]` adds one ray-bank write after each reset, into an
+  entry outside the written interval that the next forward pass overwrites
+  before any read. The reset value 1 of `up_x2` in `u_tile[5].u_lane[3]`
+  reaches only registers whose gates are closed while the lane is idle after
+  reset. In the partition, `busy` of the control stuck at 1 (through
+  `|stage_valid`) opens the gates of registers that are rewritten before use,
+  reciprocal buffer 1 reading in every cycle changes its output only while it
+  is written or not yet read in the pass, the reset value 1 of the active
+  buffer is replaced by every BACKWARD before its first read, and the
+  read-ahead strobe of `u_lane[1]` stuck at 1 in backward mode adds reads and
+  one flush at the start of the next forward pass, into an entry outside the
+  interval. The proof of the lane (`scripts/lane_equivalence.py`) refutes the
+  last one and `flush_x4` as they stand, because both change an enabled bank
+  access, and does not decide `up_x2`, so these need the ray bank's contents
+  or the tile's commands in the proof.
 - The ray-bank flush spacing that replaces the plan's bypass rests on a
   search of geometries and on the bench's assertion, not on a proof (plan,
-  section Subset schedule).
+  section Subset schedule). No bench run brings two flushes of one entry
+  closer than five cycles: with the ray-bank write delayed by one or by two
+  cycles, every run still passes, so the bench does not reach the spacing
+  that the assertion guards.
