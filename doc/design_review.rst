@@ -6,7 +6,10 @@ working concrete cases through it: budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. A second pass over
 the plan added cases 14 to 18. Cases 19 and 20 come from the top's first
 sign-off run, and cases 21 to 24 from a review of the changes that followed
-it. Case 25 comes from the mutant runs. Each row gives the failing case, its
+it. Case 25 comes from the mutant runs. Cases 26 to 33 come from two
+reviews of the top's new clock structure (tile taps, port branches taken
+from the tree, scan output gates), each by a reviewer with only the
+requirements and the plan. Each row gives the failing case, its
 severity, the fix now in the plan or the interface note, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs in the
 design file.
@@ -218,3 +221,73 @@ design file.
        read word shared between the original and the mutant, that every
        lane output and every enabled bank access agree from any inputs
        after reset (``make lane-equivalence-case`` refutes a shut gate)
+   * - 26
+     - Every column's partner registers include the decoder's broadcast
+       and reciprocal registers, the sequencer's command registers and the
+       reset copy, which serve all four columns. The last clock net they
+       share is next to the clock pin buffer, so every tap moves up to the
+       root and a tile-to-spine path keeps most of r16's 77 ps of OCV.
+     - high
+     - A column's partners are the registers that no other column shares
+       (246 of 501 a column), and the tap is chosen by the clock path it
+       leaves common with them, summed over the partners.
+     - flow log FLW-0941 and FLW-0943 (run r17)
+   * - 27
+     - The east column's feed runs the spine's length and even a tap at
+       the clock pin buffer arrives 65 ps late at SS. With the register
+       tree's roots delayed instead, its tiles share only the pin buffer
+       with their partners, so their paths still pay OCV on about 600 ps on
+       each side.
+     - high
+     - Open. The fix is to clock the east column's partners from the east
+       feed after its last repeater, so that the feed becomes common path.
+     - sign-off setup at SS on the spine sums of column 3 (run r17)
+   * - 28
+     - Feed wire does not scale with corner while the tree's cells do, so a
+       column aligned at SS arrives late at FF, which costs hold on every
+       top-to-tile input of that column.
+     - medium
+     - Repeaters every 80 um keep each feed mostly cell delay. The flow
+       logs each column against its partners at SS and FF: the east column
+       was 23 ps late at FF, the others 7 to 12 ps.
+     - flow log FLW-0943, sign-off hold at FF (run r17)
+   * - 29
+     - Paths from registers that serve several columns (``res_data``,
+       ``cfg``, ``recip``) are not among any column's partners and get no
+       common path beyond the tap.
+     - medium
+     - Open. A repeater stage of its own for each column, at the same
+       cycle, would make them partners without changing the round trip.
+       This is an RTL change and was not made.
+     - sign-off setup at SS and flat timing (run r17)
+   * - 30
+     - The west port group is aimed 25 ps ahead of the mean with delay
+       stages, which give back only about 11 ps at FF for the 25 ps they
+       take at SS.
+     - medium
+     - Kept, because the ingest inputs' hold at FF was the tighter side in
+       r16. The ingest window is recorded at both corners.
+     - sign-off ingest setup at SS and hold at FF (run r17)
+   * - 31
+     - Taps and port branches are aimed on placement parasitics only, and
+       routed wire moved the r16 west branch by 90 ps.
+     - medium
+     - Partly fixed: the ECO logs the reference register's offset from the
+       mean at both corners (FLW-0966). A routed check of every branch is
+       not written.
+     - ECO log FLW-0966 (run r17)
+   * - 32
+     - The tile's insertion figure carries the late derate while the
+       partners' mean might not, which would put the tiles 12.6 ps early.
+     - none
+     - No fault: the top's tree session reads the SDC's 5 % derates, so the
+       partners' arrivals carry the same late derate.
+     - flow log FLW-0943 against sign-off's clock reports (run r17)
+   * - 33
+     - The tile's own ``scan_out`` pins are ungated, so the tile's netlist
+       has them unknown after reset where its RTL ties them to 0.
+     - low
+     - The interface note states it. The chip sees only the top's gated
+       outputs, and sign-off's equivalence compares the tile with the
+       scan outputs left out.
+     - sign-off ``equiv`` and ``rtl`` at the tile; ``make reset-sim``
