@@ -106,8 +106,10 @@ utl::info FLW 972 "$raised input checks of sart_tile_$corner raised for OCV, by 
 # PORT REGISTER INSERTION
 # The top aims each tile's clock pin so that the tile's port registers, and not its latest register,
 # arrive with the top registers they exchange data with. The figure is their mean clock latency at
-# this corner, beside the model. It is taken after the model is written, because a timing update
-# before write_timing_model leaves the outputs' 5 fF in the clock-to-output arcs.
+# this corner, beside the model, and 0 before the tree. It is taken after the model is written,
+# because a timing update before write_timing_model leaves the outputs' 5 fF in the clock-to-output
+# arcs.
+set port_insertion 0.0
 if {$stage >= 4} {
   source [file join [file dirname [info script]] .. clock_arrival.tcl]
   sta::worst_slack_cmd max
@@ -128,12 +130,12 @@ if {$stage >= 4} {
     }
   }
   set port_insertion [mean_arrival $port_clock_pins]
-  set channel [open $::env(VIEW_DIR)/sart_tile_$corner.insertion w]
-  puts $channel [format %.1f [expr {$port_insertion * 1e12}]]
-  close $channel
   utl::info FLW 971 [format "%d port registers of sart_tile at corner %s: mean clock latency %.1f ps." \
     [llength $port_clock_pins] $corner [expr {$port_insertion * 1e12}]]
 }
+set channel [open $::env(VIEW_DIR)/sart_tile_$corner.insertion w]
+puts $channel [format %.1f [expr {$port_insertion * 1e12}]]
+close $channel
 
 # INPUT TRANSITION
 # write_timing_model gives each input one scalar setup and hold figure, taken at the ideal transition
