@@ -110,7 +110,10 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 
 # With scan_en at 0 every scan flop takes D, so nothing from scan_in reaches a register and scan_out
 # carries no data in this mode. The floorplan checks trace every chain, so scan_in reaches only SI pins
-# and scan_out only a chain's last flop. Their setup paths are false here, and shift times them at
-# 10 ns. Hold stays checked.
+# and scan_out only a chain's last flop through its gate with scan_en. Their setup paths are false
+# here, and shift times them at 10 ns. Hold stays checked. With scan_en held at 0 the gates tie every
+# scan_out low, so only the flow, which leaves scan_en free, has paths to them.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+if {[info exists ::env(SART_SCAN_FREE)]} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}

@@ -67,6 +67,103 @@ proc report_state {label} {
 }
 report_state "Routed"
 
+# PORT BUFFERS
+# Each scan output of the top is driven by its gate with scan_en, and sign-off wants a buffer or pad
+# between every switching port and its logic. An output port whose driver is not a buffer gets one
+# beside the port.
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  if {[string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    continue
+  }
+  set port_net [odb::dbNet_create $block eco_port_net_$port_buffers]
+  set inst [odb::dbInst_create $block $port_buffer_master eco_port_buffer_$port_buffers]
+  $bterm disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set pin [$bterm getBBox]
+  $inst setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $inst setPlacementStatus PLACED
+  incr port_buffers
+}
+utl::info FLW 968 "$port_buffers output ports given a buffer."
+
+# PORT BRANCH AIM
+# The port branches were aimed on placement parasitics. On the routed r17 top sign-off read the west
+# registers 66 ps before the mean at SS, where the limit is 5 % of the period (45.5 ps). Delay stages
+# in front of a branch root bring it back towards its aim at SS, 25 ps early for the west branch and on
+# the mean for the east one, while it stays within 20 ps after the mean at FF. Offsets are taken as
+# sign-off takes them, midway between early and late arrival, against the mean of all registers.
+set aims [dict create west -25e-12 east 0.0]
+set late_limit 20e-12
+set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+
+proc branch_offsets {root} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set sums [dict create]
+  set count 0
+  foreach leaf_term [[[$root findITerm Y] getNet] getITerms] {
+    if {![$leaf_term isInputSignal]} {
+      continue
+    }
+    foreach sink [[[[$leaf_term getInst] findITerm Y] getNet] getITerms] {
+      if {[[$sink getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set pin [get_pins [[$sink getInst] getName]/CLK]
+      dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+        if {![dict exists $sums $corner]} {
+          dict set sums $corner 0.0
+        }
+        dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+      }
+      incr count
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count - [dict get $means $corner]}}]
+}
+
+set aim_stages 0
+foreach side {west east} {
+  set root [$block findInst clkbuf_ports_${side}_root]
+  if {$root eq "NULL"} {
+    continue
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    sta::worst_slack_cmd max
+    set offsets [branch_offsets $root]
+    utl::info FLW 969 [format "Port branch %s: %+.1f ps at SS, %+.1f ps at FF from the mean." $side \
+      [expr {[dict get $offsets slow] * 1e12}] [expr {[dict get $offsets fast] * 1e12}]]
+    if {[dict get $offsets slow] >= [dict get $aims $side] - 6e-12
+        || [dict get $offsets fast] + 11e-12 > $late_limit} {
+      break
+    }
+    set input [$root findITerm A]
+    set feed [$input getNet]
+    set net [odb::dbNet_create $block clknet_eco_ports_${side}_$round]
+    $net setSigType CLOCK
+    set stage [odb::dbInst_create $block $delay_master clkbuf_eco_ports_${side}_$round]
+    $input disconnect
+    [$stage findITerm A] connect $feed
+    [$stage findITerm Y] connect $net
+    $input connect $net
+    $stage setLocation {*}[$root getLocation]
+    $stage setPlacementStatus PLACED
+    incr aim_stages
+  }
+}
+utl::info FLW 958 "$aim_stages delay stages added in front of the port branch roots."
+report_state "After port buffers and branch aim"
+
 # CELLS BEFORE REPAIR
 set block [ord::get_db_block]
 set before [dict create]
