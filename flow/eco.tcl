@@ -311,4 +311,6 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_state "After repair, global-route parasitics"
 
+source [file join [file dirname [info script]] eco_net_names.tcl]
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -80,7 +80,7 @@ ECO_MARGIN := 8
 top-eco: $(TOP_ECO)/6_final.gds
 
 $(ECO_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = margin $(ECO_MARGIN)
-$(ECO_STAMPS)_6_1_fill.sha256: $(TOP_STAMPS)_6_final.sha256 flow/eco.tcl constraints/sart.func.sdc
+$(ECO_STAMPS)_6_1_fill.sha256: $(TOP_STAMPS)_6_final.sha256 flow/eco.tcl flow/eco_net_names.tcl constraints/sart.func.sdc
 
 $(TOP_ECO)/6_1_fill.odb: $(ECO_STAMPS)_6_1_fill.sha256 | $(TOP)/6_final.odb
 	mkdir -p $(TOP_ECO)
