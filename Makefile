@@ -186,6 +186,7 @@ check-floorplan-tile:
 
 -include flow/sart.mk
 include flow/handoff.mk
+include flow/correlation.mk
 
 # SCAN SHIFT
 # Shift simulation through every chain of a level's gate netlist. The top reads the tile's netlist and
@@ -367,7 +368,7 @@ check-withdrawn-gds-case:
 SIGNOFF_CHECKS := scan-shift-tile scan-shift-top scan-shift-case reset-sim reset-sim-case \
 	slvt-share slvt-share-case flat-timing flat-timing-case check-withdrawn check-withdrawn-case \
 	check-withdrawn-gds check-withdrawn-gds-case check-floorplan-tile check-floorplan-top floorplan-figures-case \
-	lane-equivalence lane-equivalence-case
+	lane-equivalence lane-equivalence-case boundary-correlation boundary-correlation-case
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
 
 .PHONY: signoff signoff-levels signoff-checks
