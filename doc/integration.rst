@@ -1,14 +1,19 @@
 Integration notes
 =================
 
-Versailles-SART is handed to chip integration as two levels: the top
-``sart``, which instantiates eight copies of the hardened partition
-``sart_tile``. Every view below is built by ``make`` from the repository and
-the installed tools, and none is committed. The ports, registers and the
-stream format are specified in the interface note.
+Versailles-SART is handed to chip integration as two hardened levels: the
+top ``sart``, which instantiates eight copies of the partition
+``sart_tile``. The chip carries four ``sart`` engines, so it reads the top
+as a macro through the views below. Every view is built by ``make`` from the
+repository and the installed tools, and none is committed. The ports,
+registers and the stream format are specified in the interface note.
 
 Hand-off views
 --------------
+
+``make handoff`` writes every view of both levels into ``build/handoff``
+with a manifest (``manifest.tsv``) that gives each file's size, SHA-256 and the
+database it came from.
 
 .. list-table::
    :header-rows: 1
@@ -16,42 +21,58 @@ Hand-off views
    * - View
      - ``sart_tile``
      - ``sart``
+     - How it is made
    * - GDS
-     - ``build/sart_tile/results/asap7/sart_tile/base/6_final.gds``
-     - ``build/sart/results/asap7/sart/eco/6_final.gds`` (tiles merged)
-   * - Abstract (LEF)
-     - ``sart_tile.lef`` beside the tile's results
-     - not written: the top is the last level of this block
+     - ``sart_tile.gds``
+     - ``sart.gds``, the tiles merged
+     - the flow's GDS stage; the top's is that of its ECO
+   * - Abstract
+     - ``sart_tile.lef``, pins on M6, VDD and VSS on M6
+     - ``sart.lef``, pins on M7, VDD and VSS on M9
+     - ``write_abstract_lef`` on the routed database; the supply straps of
+       the named layer become pins where the abstract has none
    * - Liberty
-     - ``sart_tile_slow.lib``, ``sart_tile_fast.lib``, ``sart_tile_typical.lib``
-     - not written
+     - ``sart_tile_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - ``sart_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - ``write_timing_model`` in a session that loads one corner only, on
+       the routed database with its SPEF and propagated clocks, from an SDC
+       without a driving cell; each input's setup and hold are then timed
+       again under sign-off's derates and the larger figure is kept
    * - Netlist
-     - ``6_final.v`` and ``sart_tile.v``
-     - ``6_final.v`` beside the GDS
+     - ``sart_tile.v``, ``sart_tile_physical.v``
+     - ``sart.v``, ``sart_physical.v``
+     - the flow's final netlist without physical cells, and one with every
+       cell and the supply connections
    * - SPEF
-     - ``6_final.spef``
-     - ``6_final.spef`` beside the GDS
+     - ``sart_tile.spef``
+     - ``sart.spef``
+     - the flow's extraction; the kit has one set of RC rules, which
+       serves every corner
    * - SDC
-     - ``constraints/sart_tile.func.sdc``, ``constraints/sart_tile.shift.sdc``
-     - ``constraints/sart.func.sdc``, ``constraints/sart.shift.sdc``
+     - ``sart_tile.func.sdc``, ``.shift.sdc``
+     - ``sart.func.sdc``, ``.shift.sdc``
+     - the project's constraints by mode, and the flow's final SDC
 
-``make tile-final`` and ``make tile-views`` build the tile and its views,
-``make top-final`` the top and ``make top-eco`` the top after its
-timing ECO on the routed database, which is the top that is handed off,
-and ``make signoff`` both levels with every
-sign-off run and check. Each Liberty view is written from the routed tile
-and its SPEF in a session that loads one corner only, from an SDC without
-a driving cell on the clock port, so the fast view carries the fast
-clock-to-output and no port driver is counted into the arcs.
+The other make targets are ``make tile-final`` and ``make tile-views``
+(the tile and the views the top is built on), ``make top-final`` (the top
+to GDS), ``make top-eco`` (the timing ECO on the routed top, which is the
+top that is signed off and handed off) and ``make signoff`` (both levels
+from a clean checkout with every sign-off run and check).
 
-The views give each input one setup and one hold figure, taken at an ideal
-transition. Each input of the views therefore carries a ``max_transition``
-of 80 ps, which the top's repair and its sign-off hold it to. Without it,
-the r15 top drove 1,607 tile inputs above 80 ps (up to 590 ps on data and
-2.3 ns on scan inputs), and flat timing read 47 ps of setup lost inside a
-tile where 236 ps arrived, on paths that the views passed with 41 ps to
-spare. Flat timing (``make flat-timing``) is the check that the views hold
-for the design as built.
+The Liberty views read each SRAM through its typical-only Liberty, so every
+arc through a macro is an estimate. The same holds for the power figures
+below.
+
+The Liberty views are not yet safe for sign-off at the chip. Against the
+top's own sign-off at its ports (``make handoff-compare``, run r17), the
+top's slow view reads up to 10 ps better in setup, and up to 194 ps better
+in hold at the image outputs, because ``write_timing_model`` gives each
+output one clock-to-output arc, which holds the latest path, and the views
+assume an ideal clock edge at the clock pin. The tile's views read up to
+15.9 ps better than flat timing in setup and 7.7 ps in hold at the tile
+boundary for the same reasons (``make boundary-correlation``). Until the
+views carry early and late arcs, the chip must time ``sart`` with the
+netlist and SPEF for hold at its outputs.
 
 Withdrawn views and their replacements
 --------------------------------------
@@ -84,21 +105,158 @@ map and the one-cycle read are unchanged. ``make check-withdrawn`` and
 ``make check-withdrawn-gds`` search every netlist, DEF and GDS for the
 withdrawn name.
 
-Clock and reset at the top
---------------------------
+Clock
+-----
 
-The tile's clock pin takes the insertion delay that its slow view gives
-(285 ps in the routed view) and must be clocked that much ahead of the
-registers that talk to it. The top does this with its own tile branch in
-the spine. The tile's ``rst_n`` is synchronous and must come from a
-register of the ``clk`` domain, one for each tile.
+``clk`` and ``pclk`` enter on the west edge. The top's own clock tree
+starts at a buffer beside the ``clk`` pin, and the chip's tree must deliver
+the edge at that pin no slower than the BUFx2 that the SDC assumes, within the views' max_transition of 60 ps. The insertion
+delay at the ``clk`` pin is given by the ``max_clock_tree_path`` and
+``min_clock_tree_path`` arcs of each corner's Liberty view.
+
+.. list-table:: Clock insertion at the ``clk`` pin (run r17)
+   :header-rows: 1
+
+   * - Corner
+     - ``sart`` registers, mean; range in the Liberty view
+     - ``sart_tile`` port registers, mean
+   * - SS
+     - 611.8 ps (sign-off); Liberty 327.5 to 714.3 ps
+     - 264.9 ps
+   * - TT
+     - 476.8 ps (sign-off); Liberty 258.3 to 567.4 ps
+     - 205.8 ps
+   * - FF
+     - 400.7 ps (sign-off); Liberty 220.4 to 485.7 ps
+     - 172.4 ps
+
+``pclk`` reaches its 75 registers in 54.9 to 59.5 ps at SS. The port
+budgets count from the registers' mean clock arrival, so the chip
+balances its tree to the mean at the ``clk`` pin plus the figure above, at
+each corner. The tile's figure is the mean latency of its port registers
+with sign-off's late derate, which the tile's views write beside each model
+(``sart_tile_<corner>.insertion``). The top aims each tile's clock pin at
+it.
+
+Port budgets
+------------
+
+The budgets are those of the specification. Each counts from the mean clock
+arrival at the top's registers, and the hold budget is 0 at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay outside the block
+   * - ``ingest_valid``, ``ingest_data[127:0]``, ``ingest_ready``
+     - west
+     - ``clk``
+     - 590 ps
+   * - ``image_ready``, ``image_valid``, ``image_data[127:0]``,
+       ``image_last``
+     - east
+     - ``clk``
+     - 410 ps
+   * - ``done``
+     - east
+     - ``clk``
+     - 455 ps
+   * - APB (``apb_*``)
+     - west
+     - ``pclk``
+     - 4 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - west in, east out
+     - ``clk``, ``pclk`` (chain 36)
+     - a quarter of the period
+
+Inputs are timed as driven by a BUFx2_ASAP7_75t_R. The top's Liberty views
+give each input the largest transition that this cell gives into the
+input's own load at that corner as its ``max_transition``. Every input of
+the tile's views carries 80 ps.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 2.5 % per rail is shared out between the
+levels, since their drops add: 0.6 % inside a tile and 1.9 % in the top's
+grid down to the tile's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - IR-drop share
+     - Measured
+     - Power of the workload
+   * - ``sart_tile``
+     - 0.6 %
+     - 0.45 % (r17)
+     - 107.9 mW (r17)
+   * - ``sart``
+     - 1.9 %
+     - 0.84 % (r17)
+     - 869.5 mW with the eight tiles (r17)
+
+The power is that of the bench's sustained workload, with the SRAMs at
+3 mW for each 256x64 macro and 2 mW for each ray bank as the specification
+assumes. It rests on the typical-only SRAM Liberty and is an estimate.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+     - Alone, it
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles with ``clk`` running
+     - returns the engine to idle; the APB side reads STATUS.CLK_RESET as
+       1 and keeps the configuration
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles with ``pclk`` running
+     - returns the APB registers to their reset values; the ``clk`` side
+       finishes its run on the configuration it copied at START
+
+Both are synchronized inside. No port accepts a transfer while the logic
+behind it is in reset. The interface note gives the full behaviour and the
+first access after each reset. Inside the top each tile takes a registered
+copy of the ``clk`` domain's reset.
 
 Test
 ----
 
-The tile has four scan chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, on
-``clk``. The top brings tile i's chain j to its chain 4 i + j and adds its
-own chains 32 to 35 on ``clk`` and 36 on ``pclk``. Every flop inverts, so a
-chain of odd length returns the pattern inverted. In ``func`` the scan
-outputs carry the last flop of each chain, which has no reset, so they are
-not defined after reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Length
+   * - 0 to 31 (tile t, chain j is 4 t + j)
+     - ``clk``
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 1,016 or 1,017 flops
+   * - 32 to 35
+     - ``clk``
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - 1,660 to 1,665 flops
+   * - 36
+     - ``pclk``
+     - ``scan_in[36]``, ``scan_out[36]``
+     - 75 flops
+
+In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz
+and both resets are held high. Every flop inverts, so a chain of odd length
+returns its pattern inverted. Each ``scan_out`` of ``sart`` is its chain's
+last flop ANDed with ``scan_en``, so it reads 0 in ``func`` from the first
+cycle after power-up. Inside the top, the tiles' own ``scan_out`` pins are
+ungated and unknown until the last flop of the chain is first loaded.

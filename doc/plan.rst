@@ -516,17 +516,31 @@ The SDC is read again once the tree exists, so that the port budgets count
 from the registers' mean clock arrival, and timing is repaired after that.
 
 The last misses of the routed top are repaired by an ECO on the routed
-database (``flow/eco.tcl``), with the routed SPEF read before the SDC. An
-ingest input has tens of ps of setup at SS for up to 30 ps of missing hold
-at FF, and the resizer's hold buffer (11 ps at FF for 29 ps at SS) is too
-coarse for that window. The ECO therefore puts up to four BUFx2 in front of
-each short input register and raises each from SLVT to LVT to RVT, a step
-at a time, while setup keeps its 8 ps margin. Then the resizer repairs
-slew, setup and the remaining hold with the same margins, every signal net
-is routed globally again (so that the nets made before the incremental
-global route get guides too) and in detail. The ECO's session loads both
-corners and so takes one reference register for the input budgets; in r16
-it read input hold 10 ps worse than sign-off.
+database (``flow/eco.tcl``), with the routed SPEF read before the SDC.
+Sign-off times each corner in a session of its own, and its port budgets
+count from the register nearest the mean at that corner. The ECO's session
+holds both corners, and OpenSTA keeps one reference pin for a port's max and
+min delays, so the ECO takes the register nearest the mean at FF among those
+not early at SS. On the routed r17 top its session then read setup at SS
+exactly as sign-off did (-32.0 ps) and hold at FF 1.7 ps better (-22.3 ps
+against -24.0 ps), where r16's read input hold 10.7 ps worse.
+
+The ECO first gives a BUFx2 to every output port that a gate drives (the
+scan outputs) and measures each port branch on the routed SPEF as sign-off
+does, adding delay stages in front of a branch root that sits early at SS
+while the branch stays within 20 ps after the mean at FF. An ingest input has
+tens of ps of setup at SS for up to 30 ps of missing hold at FF, and the
+resizer's hold buffer (11 ps at FF for 29 ps at SS) is too coarse for that
+window. The ECO therefore puts up to four BUFx2 in front of each short input
+register and raises each from SLVT to LVT to RVT, a step at a time, while
+setup keeps its 8 ps margin. Then the resizer repairs slew, setup and the
+remaining hold with the same margins, every signal net is routed globally
+again (so that the nets made before the incremental global route get guides
+too) and in detail. Last, nets left with a port's name by the scan output
+gates and the port buffers are renamed, since ``write_verilog`` would short
+them to the port. The branch aim works on each branch's mean, while sign-off
+holds every port register to 5 % of the period; in r17 the east branch's
+latest registers were 50 ps late where its mean was 23 ps late.
 
 A clock gate is never enabled straight from a tile pin. Its own branch
 clocks it ahead of the registers, so such an enable loses that much of the
