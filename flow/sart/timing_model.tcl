@@ -55,45 +55,8 @@ foreach clock [all_clocks] {
   unset_input_delay -clock $clock $inputs
 }
 
-set channel [open $view]
-set lines [split [read $channel] \n]
-close $channel
-
-set pin ""
-set related ""
-set check ""
-set edge ""
-set raised 0
-set largest 0.0
-set largest_at ""
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set related ""
-    set check ""
-  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
-  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> check]} {
-    if {[regexp {^(setup|hold)_falling$} $check]} {
-      error "$pin has a $check check on $related, which the margins above, taken on rising edges, do not cover"
-    }
-  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-  } elseif {$edge ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\).*)$} $line -> head value tail]} {
-    set key "$pin $related $check $edge"
-    if {![dict exists $margins $key]} {
-      error "no margin under OCV for the $check $edge check of $pin on $related"
-    }
-    set margin [dict get $margins $key]
-    if {$margin > $value} {
-      lset lines $index [format {%s%.5f%s} $head $margin $tail]
-      incr raised
-      if {$margin - $value > $largest} {
-        set largest [expr {$margin - $value}]
-        set largest_at $key
-      }
-    }
-    set edge ""
-  }
-}
+source [file join [file dirname [info script]] .. raise_checks.tcl]
+lassign [raise_input_checks $view $margins] raised largest largest_at
 utl::info FLW 980 "$raised input checks of ${design}_$corner raised for OCV, by up to [format %.2f $largest] ps ($largest_at)."
 
 # INPUT TRANSITION
@@ -111,7 +74,9 @@ foreach port [all_inputs] {
 }
 set input_transition_ps [expr {int(ceil($input_transition_ps))}]
 
-set text [join $lines \n]
+set channel [open $view]
+set text [read $channel]
+close $channel
 set limited [regsub -all {(\n(\s*)direction : input;\n)} $text \
   "\\1\\2max_transition : $input_transition_ps;\n" text]
 if {$limited == 0} {

@@ -55,52 +55,16 @@ foreach port $inputs {
     set setup_slack [get_property $port slack_max_$edge]
     set hold_slack [get_property $port slack_min_$edge]
     if {[string is double -strict $setup_slack] && abs($setup_slack) < 1e20} {
-      dict set margins "[get_name $port] setup_rising $edge" [expr {$period - $setup_slack}]
+      dict set margins "[get_name $port] clk setup_rising $edge" [expr {$period - $setup_slack}]
     }
     if {[string is double -strict $hold_slack] && abs($hold_slack) < 1e20} {
-      dict set margins "[get_name $port] hold_rising $edge" [expr {-$hold_slack}]
+      dict set margins "[get_name $port] clk hold_rising $edge" [expr {-$hold_slack}]
     }
   }
 }
 
-set channel [open $view]
-set lines [split [read $channel] \n]
-close $channel
-set pin ""
-set check ""
-set edge ""
-set raised 0
-set largest 0.0
-set largest_at ""
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set check ""
-  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> check]} {
-    if {[regexp {^(setup|hold)_falling$} $check]} {
-      error "$pin has a $check check, which the margins above, taken on rising edges, do not cover"
-    }
-  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-  } elseif {$edge ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\).*)$} $line -> head value tail]} {
-    set key "$pin $check $edge"
-    if {![dict exists $margins $key]} {
-      error "no figure under OCV for the $check $edge check of $pin"
-    }
-    set margin [dict get $margins $key]
-    if {$margin > $value} {
-      lset lines $index [format {%s%.5f%s} $head $margin $tail]
-      incr raised
-      if {$margin - $value > $largest} {
-        set largest [expr {$margin - $value}]
-        set largest_at $key
-      }
-    }
-    set edge ""
-  }
-}
-set channel [open $view w]
-puts -nonewline $channel [join $lines \n]
-close $channel
+source [file join [file dirname [info script]] .. raise_checks.tcl]
+lassign [raise_input_checks $view $margins] raised largest largest_at
 utl::info FLW 972 "$raised input checks of sart_tile_$corner raised for OCV, by up to [format %.2f $largest] ps ($largest_at)."
 
 # PORT REGISTER INSERTION
