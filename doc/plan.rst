@@ -158,7 +158,7 @@ two row-end cycles.
 
 Ray-bank entries hold stale data at the start of each forward pass. A lane
 addresses its bank with b mod 128, which never aliases because a tile's
-footprint spans at most 64 (|c| + |s|) + 2 = 93 bins. Each lane keeps the
+footprint spans at most 64 (\|c\| + \|s\|) + 2 = 93 bins. Each lane keeps the
 interval of bins that it has written in the current subset. Row footprints
 overlap or touch, so the interval grows at one end at a time and stays
 contiguous. A flush outside the interval is a plain write, and one inside

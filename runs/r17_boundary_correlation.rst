@@ -1,5 +1,5 @@
 r17: tile boundary, hierarchical against flat timing
-==================================================
+====================================================
 
 Written by ``make boundary-correlation`` (``scripts/boundary_correlation.tcl``) on the r17 top after its ECO, from sign-off's own netlists and SPEF; copied here unchanged below this paragraph. The causes are discussed in the r17 run record.
 

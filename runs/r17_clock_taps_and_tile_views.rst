@@ -1,9 +1,9 @@
 r17: tile views with OCV at their inputs, the top's clock taken from its tree, and a rebuild of both levels
-==========================================================================================================
+===========================================================================================================
 
 Both levels were rebuilt from an empty build folder on this machine: the
-tile at eight threads from the RTL of 504ccb0 with the flow of this run's
-commits, and the top at eight threads, from synthesis on the new tile views
+tile at eight threads from the RTL of 504ccb0 with the flow as of commit
+d989d9b, and the top at eight threads, from synthesis on the new tile views
 to GDS, followed by its ECO. The databases of r16 were not available here,
 so r16's figures below come from its record and its logs as committed.
 
@@ -205,7 +205,8 @@ the sequencer at 575.9 ps. The hold misses run from the image entry
 registers (363 ps at FF, behind their clock gate) into the branch's output
 slots (476 ps). The ECO aimed the branch by its mean, which it read 23 ps
 after the mean at SS and 32 ps at FF, while sign-off holds every port
-register to 45.5 ps, and the branch's latest registers are 50 ps late. The
+register to 45.5 ps, and the branch's latest registers are 50.4 ps late at
+SS, 54.9 ps at TT and 53.5 ps at FF. The
 other two setup endpoints are tile sums of the east column into the spine,
 at -7.7 ps and -5.3 ps, where r16 missed by 14.5 ps after its ECO and this
 top by 32.0 ps before its ECO. The same path class in the west column

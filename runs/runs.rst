@@ -212,7 +212,7 @@ on its typical-only Liberty and is an estimate.
      - 209,467 um2 die, 29,697 synthesized cells
    * - r17
      - tile
-     - 504ccb0 RTL, flow of this run's commits, empty build folder, 8 threads
+     - 504ccb0 RTL, flow of d989d9b, empty build folder, 8 threads
      - synthesis to GDS, views with OCV at their inputs, sign-off
      - +20.0 (sign-off)
      - 0
@@ -222,7 +222,7 @@ on its typical-only Liberty and is an estimate.
      - 20,727 um2 die, 57.4 % utilization routed, SIGNOFF PASS
    * - r17
      - top, before the ECO
-     - 504ccb0 RTL, flow of this run's commits, tile views of r17, 8 threads
+     - 504ccb0 RTL, flow of d989d9b, tile views of r17, 8 threads
      - synthesis to GDS, sign-off timing only
      - -32.0 (sign-off)
      - 
@@ -232,7 +232,7 @@ on its typical-only Liberty and is an estimate.
      - port skew 66.1 ps west, 37 unbuffered scan outputs, an SDC exception matching nothing
    * - r17
      - top, after the ECO
-     - the routed top above, ECO of this run's commits
+     - the routed top above, ECO of d989d9b
      - ECO, full sign-off with ``--record``, flat timing, own checks
      - -12.8 (sign-off)
      - -47.6 (sign-off)
