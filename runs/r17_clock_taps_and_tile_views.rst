@@ -175,6 +175,14 @@ the mean at FF that is not early at SS:
    [INFO FLW-0961] 1645 cells new, resized or moved; every signal net rerouted.
    [INFO FLW-0963] 0 signal nets of two pins or more have no route guide after global routing.
 
+The run with ``--record`` read the pending list before its clocks row was
+added and ended SIGNOFF FAIL on clocks. A second full run on the same
+layout, after the row was added, gave the verdict of record:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sart (not signed off): 28 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt
+
 The first ECO run was stopped before its reroute once the base run above
 had shown the port buffer and port skew failures, and the ECO was run again
 with both fixes. After it, the top's exported netlist still had 42 internal

@@ -9,52 +9,58 @@ and APB registers along a horizontal spine, and eight copies of the hardened
 partition `sart_tile` (one 64 x 64-voxel tile each, six view lanes, 14 SRAMs)
 stand in two rows beside it.
 
-![Routed top: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_routed.png)
+![Routed top from its merged GDS: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_gds.png)
 
-The design is **not signed off**. The partition `sart_tile` gives SIGNOFF PASS
-on its routed layout, rebuilt from an empty build folder (run r15). The top
-was rebuilt on tile views that limit the transition at every tile input, and
-routed to GDS with its timing ECO (run r16). On that layout sign-off passes
-DRC, routing, LVS, grid, IR, parasitics, clocks, power and the logic and
-function checks, and misses setup by 14.5 ps, hold by 3.7 ps and the slew
-limit on two pins. Flat timing across both levels misses setup by 26.7 ps
-and hold by 7.4 ps. Every miss stands in `signoff/pending` with its figure,
-and sign-off on the top ends SIGNOFF OPEN (run r16).
+The design is **not signed off**. Both levels were rebuilt from an empty
+build folder in run r17. The partition `sart_tile` gives SIGNOFF PASS on its
+routed layout, with its three planted faults caught. The top was rebuilt on
+tile views that now carry OCV at their inputs, with a clock structure that
+feeds each tile column and each port branch from a tap inside the register
+tree, and routed to GDS with its timing ECO. On that layout sign-off on the
+top passes DRC, LVS, routing, grid, IR (0.84 %), parasitics, power, the
+logic and function checks and its two planted faults (27 checks). It misses
+setup by 12.8 ps, hold by 12.7 ps, the port skew limit on the east port
+branch by up to 9.5 ps and the slew limit on four pins. Every timing miss
+lies on the east port branch or in the east column of tiles. Flat timing
+across both levels misses setup by 18.1 ps and hold by 12.7 ps, and the tile
+views read up to 15.9 ps better than flat timing at the tile boundary. Every miss stands in
+`signoff/pending` with its figure, and sign-off on the top ends SIGNOFF OPEN (28
+passed; open: slack, clocks, electrical; run r17).
 
 The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
 a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the `signoff` runs unless a run of the project's own script is
-named. Every figure through an SRAM rests on its typical-only Liberty and is an
-estimate.
+Figures are from the `signoff` runs of r17, on layouts that the flow of
+commit d989d9b builds, unless a run of the project's own script is named. Every
+figure through an SRAM rests on its typical-only Liberty and is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r09, r10 |
-| Image exact against the reference model | bit exact | 9 of 9 bench runs pass on the RTL | r09, r10 |
-| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r16 |
-| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r15 |
-| Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF) | r15 |
-| Top setup at SS | slack at least 0 | -14.5 ps, 19 endpoints (5 tile sums into the spine, 14 `ingest_data` inputs) after the ECO | r16 |
-| Top hold at FF | slack at least 0 | -3.7 ps, 17 endpoints (15 `ingest_data` inputs, 2 skid slots) after the ECO | r16 |
-| Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed; port skew and clock slew pass; the ingest inputs have no window left between SS setup and FF hold | r16 |
-| Partition utilization | 54 % | 54.5 % placed, 57.3 % routed with the clock tree and hold buffers | r09 |
-| Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r10 |
-| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r15, r16 |
-| SLVT share | at most 28 % | tile 8.2 %, top 10.6 %, block 8.5 % | `make slvt-share`, r16 |
-| Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile (r15); 0.84 % top (r16) | r15, r16 |
-| Power | estimate 0.6 W | 870 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r16 |
-| Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r15, r16 |
+| Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r17 |
+| Image exact against the reference model | bit exact | every bench run passes on the RTL and on both netlists (gatesim) | r17 |
+| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r17 |
+| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r17 |
+| Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF) | r17 |
+| Top setup at SS | slack at least 0 | -12.8 ps, 5 endpoints, after the ECO | r17 |
+| Top hold at FF | slack at least 0 | -12.7 ps, 80 endpoints, after the ECO | r17 |
+| Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed; the ingest inputs meet setup at SS and hold at FF; the east port branch is up to 54.9 ps after the mean (TT) against sign-off's 45.5 ps | r17 |
+| Partition utilization | 54 % | 54.5 % placed, 57.4 % routed with the clock tree and hold buffers | r09, r17 |
+| Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1, 209,467 um2 of at most 210,000), tile 131.004 x 158.22 um (20,727 um2 of at most 20,800), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r17 |
+| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r17 |
+| SLVT share | at most 28 % | tile 8.2 %, top 10.5 %, block 8.5 % | `make slvt-share`, r17 |
+| Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile; 0.84 % top | r17 |
+| Power | estimate 0.6 W | 869.5 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r17 |
+| Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r17 |
 | SRAMs | 128 planned at eight lanes | 112 (14 a tile at six lanes) | r02 |
-| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists | `make scan-shift-tile scan-shift-top`, r16 |
-| Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim` |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels | CI |
+| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; the top's scan outputs read 0 outside shift | `make scan-shift-tile scan-shift-top`, r17 |
+| Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r17 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels (tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20) | r17, CI |
 
 runs/runs.rst holds every run that decided something, with a record of each.
-The hand-off views and the withdrawn views with their replacements are listed in
-doc/integration.rst.
+The hand-off views, the withdrawn views with their replacements and the
+figures that chip integration needs are in doc/integration.rst.
 
 ## Layout of the repository
 
@@ -86,7 +92,7 @@ signed off.
 | `make top-final` | the top to GDS on the tile's views |
 | `make top-eco` | the timing ECO on the routed top, which sign-off reads |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow Liberty to the top's sign-off at its ports |
-| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; it takes about three hours and runs outside CI, and it has not been run as one command (runs r15 and r16 ran its stages one by one) |
+| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; it takes about three hours and runs outside CI, and it has not been run as one command (runs r15 to r17 ran its stages one by one) |
 | `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
 
 A stage is redone when the content of its inputs changes, not their dates.
@@ -123,7 +129,11 @@ The project's own checks, each with a `-case` target that must see it fail on
 a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
 `reset-sim`, `slvt-share`, `flat-timing`, `check-withdrawn`,
 `check-withdrawn-gds`, `check-floorplan-tile`, `check-floorplan-top`
-(`floorplan-figures-case`), `lane-equivalence`.
+(`floorplan-figures-case`), `lane-equivalence`, `boundary-correlation`
+(the tile views against flat timing at the tile boundary) and
+`handoff-compare` (the top's slow view against the top's sign-off at its
+ports). Run r17: flat timing, the boundary correlation and the view
+comparison fail, every other own check passes.
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
 bug in the design's own hazards, and requires the bench or
@@ -131,35 +141,44 @@ bug in the design's own hazards, and requires the bench or
 
 ## Open items
 
-- The ingest inputs have no window left between setup at SS and hold at FF
-  (run r16: 14 of them miss setup by up to 4.9 ps and 15 miss hold by up to
-  3.7 ps after the ECO). The input budgets count from the mean clock
-  arrival, which sign-off takes at a register behind a clock gate at each
-  corner, while the ingest registers sit on an ungated port branch. On the
-  routed top they were 108 ps early at SS and 57 ps late at FF against that
-  reference, and a buffer adds 2.2 to 2.5 times as much delay at SS as at
-  FF, so buffers cannot close both. The port branch needs cells that scale
-  with corner as the gated branches do (for example a clock gate of the same
-  kind, held open, at its root), aligned at both corners.
-- Five tile sums into the spine miss setup at SS by up to 14.5 ps, and two
-  pins are over their slew limit (a tile input at 100.7 ps against 80 ps,
-  one top pin at 329.2 ps against 320 ps). The ECO was run once; a second
-  round on sign-off's own parasitics, rerouting only the nets that it
-  touches, was not run.
-- Flat timing across both levels (`make flat-timing`, run r16) reads setup
-  -26.7 ps at SS into the tiles' reciprocal input registers, which the flat
-  view clocks 54 ps before the top's launching register, and hold -7.4 ps
-  at FF inside `u_tile[7]`. The top's tree aims each tile's clock pin at the
-  top registers' mean less the largest insertion delay of the tile's view,
-  and the tile's input registers arrive earlier than that largest
-  insertion. The tile views' transition limit took the same path from
-  -47.2 ps (r15) to -26.7 ps.
-- The ECO's own session loads both corners, takes one reference register for
-  the input budgets and times new nets on global-route estimates. In r16 it
-  read input hold at -14.4 ps where sign-off read -3.7 ps, and setup
-  -66.5 ps after the reroute where sign-off read -14.5 ps.
-- The scan outputs carry the last flop of each chain in `func`, which has no
-  reset, so they are unknown after reset in a gate-level simulation.
+- The east port branch of the top (`image_*` and `done` registers) has
+  registers 50.4 ps (SS) to 54.9 ps (TT) after the mean clock arrival on the
+  routed top, against sign-off's 45.5 ps, although the branch's mean was
+  23 ps after the mean in the ECO's session (run r17). It also causes the remaining setup miss
+  (-12.8 ps, `done` launched on the branch into the sequencer) and the hold
+  misses (-12.7 ps, 80 endpoints into the branch's output slots). The ECO
+  re-aims a branch by its mean, and the fix is to aim it by its latest
+  register, with an earlier tap, in a second ECO round.
+- The east column of tiles shares only the clock pin buffer with its partner
+  registers, because no tap inside the tree reaches it in time (design
+  review, case 27), and two of its sums into the spine miss setup by up to
+  7.7 ps, where the west column's have +47.4 ps with 309 ps of common clock
+  path. Registers that serve every column are nobody's partners (case 29).
+- Four pins are over their slew limit after the ECO (a tile input at
+  143.2 ps against 80 ps, one top pin at 354 ps against 320 ps). The ECO's
+  last view rests on global-route parasitics, and a second round on
+  sign-off's parasitics that reroutes only the nets it touches was not run.
+- The tile views are still optimistic at the boundary
+  (`make boundary-correlation`, run r17): up to 15.9 ps in setup at SS and
+  7.7 ps in hold at FF against flat timing, where 2 ps is allowed. The
+  causes are one scalar check per input taken at an ideal transition, the
+  ideal clock edge at the tile's clock pin (the top gives 46 to 56 ps), and
+  one clock-to-output arc that holds the latest path. Flat timing
+  (`make flat-timing`) misses setup by 18.1 ps at SS (105 endpoints, the east
+  column's sums and the ingest inputs, whose budgets in the flat view count
+  from a mean that includes the tiles' registers) and hold by 12.7 ps at FF
+  on the east port branch; no miss lies inside a tile.
+- The top's own Liberty views read better than the top's sign-off at its
+  ports (`make handoff-compare`, run r17): up to 10 ps in setup and, at the
+  image outputs, 123 to 194 ps in hold, since each output has one
+  clock-to-output arc that holds the latest path. The integration note says
+  so.
+- The tile closes with the clock pin driven by BUFx2 in its own sign-off,
+  while the top drives it at 46 to 56 ps, and its hold margin inside is
+  6.4 ps, not the 10 ps that flat timing asks for.
+- `make signoff` has not been run as one command from a clean checkout. Run
+  r17 ran its stages one by one from an empty build folder, with the ECO
+  restarted twice (the changes are in the run record).
 - Mutant survivors that no bench run has caught. Each changes only clock-gate
   enables, memory pins in idle cycles, reads whose data no output uses or a
   ray-bank write into an entry that is overwritten before it is read, so no
