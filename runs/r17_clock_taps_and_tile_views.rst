@@ -175,14 +175,6 @@ the mean at FF that is not early at SS:
    [INFO FLW-0961] 1645 cells new, resized or moved; every signal net rerouted.
    [INFO FLW-0963] 0 signal nets of two pins or more have no route guide after global routing.
 
-The run with ``--record`` read the pending list before its clocks row was
-added and ended SIGNOFF FAIL on clocks. A second full run on the same
-layout, after the row was added, gave the verdict of record:
-
-.. code-block:: text
-
-   SIGNOFF OPEN sart (not signed off): 28 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt
-
 The first ECO run was stopped before its reroute once the base run above
 had shown the port buffer and port skew failures, and the ECO was run again
 with both fixes. After it, the top's exported netlist still had 42 internal
@@ -205,6 +197,14 @@ Full sign-off run on the ECO's layout, with ``--record``:
    FAIL  clocks  port_skew/func/SS/clk: 0.050354 ns (at most 0.04545), u_image_out.slot_last[1]$_SDFFE_PN0P_/CLK at 0.6621, mean 0.6118; 33 of 393 port registers over
                  port_skew/func/TT/clk: 0.054918 ns (at most 0.04545), u_image_out.slot_full[0]$_SDFFE_PN0P_/CLK at 0.5317, mean 0.4768; 206 of 393 port registers over
                  port_skew/func/FF/clk: 0.053481 ns (at most 0.04545), u_image_out.slot_full[0]$_SDFFE_PN0P_/CLK at 0.4541, mean 0.4007; 187 of 393 port registers over
+
+The run with ``--record`` read the pending list before its clocks row was
+added and ended SIGNOFF FAIL on clocks. A second full run on the same
+layout, after the row was added, gave the verdict of record:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sart (not signed off): 28 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt
 
 The misses sit on the east port branch and in the east column. Three of the
 five setup endpoints are the sequencer's phase bits, and the worst path is
