@@ -364,27 +364,42 @@ check-withdrawn-gds-case:
 # SIGN-OFF
 # Every level from its sources to GDS, the tile's hand-off views in between, then the signoff command
 # at both levels and the project's own checks. Every check runs, and the summary names each one that
-# failed.
-SIGNOFF_CHECKS := scan-shift-tile scan-shift-top scan-shift-case reset-sim reset-sim-case \
-	slvt-share slvt-share-case flat-timing flat-timing-case check-withdrawn check-withdrawn-case \
-	check-withdrawn-gds check-withdrawn-gds-case check-floorplan-tile check-floorplan-top floorplan-figures-case \
-	lane-equivalence lane-equivalence-case boundary-correlation boundary-correlation-case
+# failed. The tile's sign-off and the checks that read only the tile run beside the top's flow, and
+# the checks that read the routed top beside the top's sign-off. The timing checks read the top's
+# parasitics from its sign-off, so they come last. SIGNOFF_FLAGS=--record records the figures.
+SIGNOFF_TILE_CHECKS := scan-shift-tile scan-shift-case reset-sim reset-sim-case check-withdrawn-case \
+	check-withdrawn-gds-case check-floorplan-tile lane-equivalence lane-equivalence-case
+SIGNOFF_TOP_CHECKS := scan-shift-top slvt-share slvt-share-case check-withdrawn check-withdrawn-gds \
+	check-floorplan-top floorplan-figures-case
+SIGNOFF_TIMING_CHECKS := flat-timing flat-timing-case boundary-correlation boundary-correlation-case
+SIGNOFF_CHECKS := $(SIGNOFF_TILE_CHECKS) $(SIGNOFF_TOP_CHECKS) $(SIGNOFF_TIMING_CHECKS)
 SIGNOFF_LOGS := $(BUILD_DIR)/signoff_logs
+SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-levels signoff-checks
+.PHONY: signoff signoff-levels signoff-tile signoff-top signoff-checks
 
 signoff:
 	$(MAKE) tile-final
 	$(MAKE) tile-views
-	$(MAKE) top-final
-	$(MAKE) top-eco
-	$(MAKE) -k signoff-levels signoff-checks
-
-signoff-levels:
-	@status=0; \
-	$(SIGNOFF) run signoff/sart_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/sart.toml || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	( $(MAKE) --no-print-directory signoff-tile > $(SIGNOFF_LOGS)/signoff-tile.log 2>&1; \
+	  $(MAKE) --no-print-directory signoff-checks SIGNOFF_CHECKS='$(SIGNOFF_TILE_CHECKS)' ) & tile=$$!; \
+	$(MAKE) top-final && $(MAKE) top-eco || status=1; \
+	wait $$tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top > $(SIGNOFF_LOGS)/signoff-top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-checks SIGNOFF_CHECKS='$(SIGNOFF_TOP_CHECKS)' || status=1; \
+	wait $$top || status=1; \
+	$(MAKE) --no-print-directory signoff-checks SIGNOFF_CHECKS='$(SIGNOFF_TIMING_CHECKS)' || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/signoff-tile.log $(SIGNOFF_LOGS)/signoff-top.log; \
 	exit $$status
+
+signoff-levels: signoff-tile signoff-top
+
+signoff-tile:
+	$(SIGNOFF) run signoff/sart_tile.toml $(SIGNOFF_FLAGS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/sart.toml $(SIGNOFF_FLAGS)
 
 signoff-checks: WITHDRAWN_FILES += $(TILE)/6_final.v $(TILE)/6_final.def $(TOP)/1_2_yosys.v $(TOP)/6_final.v $(TOP)/6_final.def \
 	$(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.def

@@ -503,9 +503,25 @@ built by script after it.
   57 ps late at FF against the budgets' reference. The tap near the
   registers leaves a feed of tree buffers and short wires, and on the placed
   top the west branch sat 10.5 ps early at SS and 1.8 ps late at FF. The
-  east group is aimed at the mean. The west group is aimed 25 ps ahead of
-  it, because the ingest inputs have an input delay of 0 for hold, and an
-  early clock there gives FF hold what it takes from SS setup.
+  west group is aimed by its mean, 25 ps ahead of sign-off's mean, because
+  the ingest inputs have an input delay of 0 for hold, and an early clock
+  there gives FF hold what it takes from SS setup. The east group is aimed
+  by its latest register, 5 ps after the mean at SS. Aimed by its mean in
+  r17, it sat 18 ps late at SS on placement parasitics and its latest
+  registers 50 to 55 ps late on the routed top, past sign-off's 45.5 ps.
+  That lateness also gave the hold misses into the image output slots and
+  the setup miss from ``done`` into the sequencer. An earlier branch costs
+  the paths into it at SS, which had 53 ps (``image_ready``) and 65 ps (the
+  slots' own inputs) in r17.
+- Column sum registers (top). A column whose feed can tap only the clock
+  pin net, the east one, shares nothing but the pin buffer with the spine
+  adders that take its tiles' sums, so OCV acts on both whole clock paths.
+  In r17 two of those sums missed setup at SS by 7.7 ps after the ECO,
+  while the adders' own outputs had 65 ps at SS and 83 ps of hold into
+  them at FF. The adders of such a column (found by fanout from the tiles'
+  ``psum`` pins) get one buffer between each of their leaf nets and their
+  clock pins, about 26 ps at SS and 16 ps at FF on placement parasitics.
+  This is useful skew, not a timing exception.
 - Long leaves (top). A few leaf nets of the tree builder reach registers
   over 100 um apart along the spine, and their clock pins see more than
   100 ps of slew. Each leaf whose worst clock pin is over 50 ps at the slow
@@ -538,9 +554,10 @@ remaining hold with the same margins, every signal net is routed globally
 again (so that the nets made before the incremental global route get guides
 too) and in detail. Last, nets left with a port's name by the scan output
 gates and the port buffers are renamed, since ``write_verilog`` would short
-them to the port. The branch aim works on each branch's mean, while sign-off
-holds every port register to 5 % of the period; in r17 the east branch's
-latest registers were 50 ps late where its mean was 23 ps late.
+them to the port. The branch aim takes each branch by the same measure as the tree stage,
+the west one by its mean and the east one by its latest register, because
+sign-off holds every port register to 5 % of the period and in r17 the east
+branch's latest registers were 50 ps late where its mean was 23 ps late.
 
 A clock gate is never enabled straight from a tile pin. Its own branch
 clocks it ahead of the registers, so such an enable loses that much of the

@@ -30,9 +30,9 @@ proc mean_arrival {pins} {
   return [expr {$sum / $count}]
 }
 
-# The mean of the latest arrivals at each corner, as a dictionary by corner name.
-proc mean_arrival_by_corner {pins} {
-  set sums [dict create]
+# The latest arrival at each pin, listed by corner name
+proc arrivals_by_corner {pins} {
+  set arrivals [dict create]
   foreach pin $pins {
     set latest [dict create]
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -46,8 +46,30 @@ proc mean_arrival_by_corner {pins} {
     }
     $paths finish
     dict for {corner arrival} $latest {
-      dict lappend sums $corner $arrival
+      dict lappend arrivals $corner $arrival
     }
   }
-  return [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  return $arrivals
+}
+
+proc mean_arrival_by_corner {pins} {
+  return [dict map {corner values} [arrivals_by_corner $pins] {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc latest_arrival_by_corner {pins} {
+  return [dict map {corner values} [arrivals_by_corner $pins] {tcl::mathfunc::max {*}$values}]
+}
+
+proc latest_arrival {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    utl::error FLW 931 "No clock arrival found on [llength $pins] pins."
+  }
+  return $latest
 }

@@ -100,17 +100,19 @@ utl::info FLW 968 "$port_buffers output ports given a buffer."
 # PORT BRANCH AIM
 # The port branches were aimed on placement parasitics. On the routed r17 top sign-off read the west
 # registers 66 ps before the mean at SS, where the limit is 5 % of the period (45.5 ps). Delay stages
-# in front of a branch root bring it back towards its aim at SS, 25 ps early for the west branch and on
-# the mean for the east one, while it stays within 20 ps after the mean at FF. Offsets are taken as
-# sign-off takes them, midway between early and late arrival, against the mean of all registers.
-set aims [dict create west -25e-12 east 0.0]
+# in front of a branch root bring it back towards its aim at SS, as in the tree stage: the west branch
+# by its mean 25 ps early, the east one by its latest register 5 ps late. The branch must stay within
+# 20 ps after the mean at FF by the same measure. Offsets are taken as sign-off takes them, midway
+# between early and late arrival, against the mean of all registers.
+set aims [dict create west -25e-12 east 5e-12]
+set aim_by [dict create west mean east latest]
 set late_limit 20e-12
 set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
+# Mean and latest offset of a branch's registers from the mean, by corner
 proc branch_offsets {root} {
   lassign [::clock_arrival::measure clk] name pins means
-  set sums [dict create]
-  set count 0
+  set arrivals [dict create]
   foreach leaf_term [[[$root findITerm Y] getNet] getITerms] {
     if {![$leaf_term isInputSignal]} {
       continue
@@ -121,15 +123,17 @@ proc branch_offsets {root} {
       }
       set pin [get_pins [[$sink getInst] getName]/CLK]
       dict for {corner time} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
-        if {![dict exists $sums $corner]} {
-          dict set sums $corner 0.0
-        }
-        dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+        dict lappend arrivals $corner $time
       }
-      incr count
     }
   }
-  return [dict map {corner sum} $sums {expr {$sum / $count - [dict get $means $corner]}}]
+  set offsets [dict create]
+  dict for {corner times} $arrivals {
+    set mean [dict get $means $corner]
+    dict set offsets mean $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    dict set offsets latest $corner [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+  }
+  return $offsets
 }
 
 set aim_stages 0
@@ -141,10 +145,11 @@ foreach side {west east} {
   for {set round 0} {$round < 6} {incr round} {
     sta::worst_slack_cmd max
     set offsets [branch_offsets $root]
-    utl::info FLW 969 [format "Port branch %s: %+.1f ps at SS, %+.1f ps at FF from the mean." $side \
-      [expr {[dict get $offsets slow] * 1e12}] [expr {[dict get $offsets fast] * 1e12}]]
-    if {[dict get $offsets slow] >= [dict get $aims $side] - 6e-12
-        || [dict get $offsets fast] + 11e-12 > $late_limit} {
+    utl::info FLW 969 [format "Port branch %s: mean %+.1f ps at SS, %+.1f ps at FF, latest %+.1f ps at SS, %+.1f ps at FF from the mean." \
+      $side [expr {[dict get $offsets mean slow] * 1e12}] [expr {[dict get $offsets mean fast] * 1e12}] \
+      [expr {[dict get $offsets latest slow] * 1e12}] [expr {[dict get $offsets latest fast] * 1e12}]]
+    if {[dict get $offsets [dict get $aim_by $side] slow] >= [dict get $aims $side] - 6e-12
+        || [dict get $offsets [dict get $aim_by $side] fast] + 11e-12 > $late_limit} {
       break
     }
     set input [$root findITerm A]

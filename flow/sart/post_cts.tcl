@@ -5,7 +5,7 @@
 # common to both ends of those paths, and OCV acts only on what lies below it. The tap and the cells
 # after it are the tree's own buffers, so the branch follows the tree from corner to corner.
 # ORFS sources this file inside a proc, and the procs below share these through the global scope.
-global block db dbu clock_port clock_net tile_net buffer repeater_pitch tolerance feeds feed_rate clock_nets
+global block db dbu clock_port clock_net tile_net buffer repeater_pitch tolerance feeds feed_rate clock_nets aim_by
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -487,6 +487,62 @@ foreach driver $column_drivers {
 }
 utl::info FLW 944 "$stage delay stages in front of the column buffers, tile port registers at $insertion s after the pin."
 
+# COLUMN SUM REGISTERS
+# A column whose feed can only tap the clock pin net shares nothing but the pin buffer with the spine
+# adders that take its tiles' sums, so OCV acts on both whole clock paths. In r17 two of those sums
+# missed setup at SS by 7.7 ps after the ECO, with 65 ps left on the adders' own outputs at SS and
+# 83 ps of hold into them at FF. The adders of such a column are clocked one stage later than their
+# leaf, a buffer between the leaf net and their clock pins.
+set sum_stage 0
+foreach driver $column_drivers {
+  if {[column_tap $driver] ne $clock_net} {
+    continue
+  }
+  set sum_pins {}
+  foreach tile_pin [column_pins $driver] {
+    set outputs [get_pins -quiet [get_full_name [get_cells -of_objects $tile_pin]]/psum*]
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells] {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$pin ne ""} {
+        lappend sum_pins $pin
+      }
+    }
+  }
+  set sum_pins [lsort -unique $sum_pins]
+  if {[llength $sum_pins] == 0} {
+    utl::error FLW 954 "No register takes the sums of the tiles on [$driver getName]."
+  }
+  set before [mean_arrival_by_corner $sum_pins]
+  set leaves [dict create]
+  foreach pin $sum_pins {
+    set term [register_term $pin]
+    dict lappend leaves [[$term getNet] getName] $term
+  }
+  dict for {leaf terms} $leaves {
+    set x 0
+    set y 0
+    foreach term $terms {
+      lassign [[$term getInst] getLocation] term_x term_y
+      incr x $term_x
+      incr y $term_y
+    }
+    set net [new_clock_net clknet_sums_delay[incr sum_stage]]
+    foreach term $terms {
+      $term disconnect
+      $term connect $net
+    }
+    new_buffer clkbuf_sums_delay$sum_stage [$block findNet $leaf] $net \
+      [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
+  }
+  update_arrivals
+  set after [mean_arrival_by_corner $sum_pins]
+  dict for {corner arrival} $after {
+    utl::info FLW 955 [format "Sum registers of %s at corner %s: %d registers on %d leaves, %.1f ps before the stage, %.1f ps after." \
+      [$driver getName] $corner [llength $sum_pins] [dict size $leaves] [expr {[dict get $before $corner] * 1e12}] \
+      [expr {$arrival * 1e12}]]
+  }
+}
+
 # PORT BRANCHES
 # The registers at the stream pins left the tree in pre_cts.tcl. Each edge gets leaves of at most 16
 # registers in pin order and a root buffer among them. The root is fed from the open tree net that,
@@ -498,8 +554,15 @@ utl::info FLW 944 "$stage delay stages in front of the column buffers, tile port
 # buffer costs two and a half times as much at SS as it gains at FF. An early clock gives hold the
 # same 25 ps at every corner for 25 ps of setup, and stays clear of the 45 ps that port registers may
 # lie from the mean.
+#
+# The east branch is aimed by its latest register, 5 ps after the mean. Aimed by its mean in r17, it
+# came out with its latest registers 50 to 55 ps after the mean on the routed top, past the 45 ps
+# limit, and its lateness made the hold misses into the image output slots (-12.7 ps at FF) and the
+# setup miss from done into the sequencer (-12.8 ps at SS). The paths that an earlier branch pays
+# for had 53 ps (image_ready at SS) and 65 ps (into the slots at SS) there.
 set leaf_size 16
-set early [dict create west 25e-12 east 0.0]
+set aim [dict create west -25e-12 east 5e-12]
+set aim_by [dict create west mean east latest]
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [driver_pin $net] eq "" || [string match clknet_tiles* [$net getName]]} {
@@ -509,6 +572,14 @@ foreach net [$block getNets] {
   if {[llength [open_nets $path]] == [llength $path]} {
     lappend clock_nets $net
   }
+}
+
+proc branch_arrival {side pins} {
+  upvar #0 aim_by aim_by
+  if {[dict get $aim_by $side] eq "latest"} {
+    return [latest_arrival $pins]
+  }
+  return [mean_arrival $pins]
 }
 
 proc signoff_mean {corner} {
@@ -594,8 +665,8 @@ if {[dict size $port_roots] > 0} {
   set own [dict create]
   dict for {side branch} $port_roots {
     lassign $branch root pins root_x root_y
-    dict set own $side [expr {[mean_arrival $pins] - [clock_arrival [get_pins [$root getName]/A]]}]
-    set latest [expr {[signoff_mean slow] - [dict get $early $side] - [dict get $own $side]}]
+    dict set own $side [expr {[branch_arrival $side $pins] - [clock_arrival [get_pins [$root getName]/A]]}]
+    set latest [expr {[signoff_mean slow] + [dict get $aim $side] - [dict get $own $side]}]
     build_feed [nearest_tap $latest $root_x $root_y] $root ports_$side
   }
 
@@ -605,7 +676,7 @@ if {[dict size $port_roots] > 0} {
     set moved 0
     dict for {side branch} $port_roots {
       lassign $branch root pins root_x root_y
-      set late [expr {[mean_arrival $pins] - [signoff_mean slow] + [dict get $early $side]}]
+      set late [expr {[branch_arrival $side $pins] - [signoff_mean slow] - [dict get $aim $side]}]
       if {$late <= $tolerance / 2} {
         continue
       }
@@ -629,7 +700,7 @@ if {[dict size $port_roots] > 0} {
     set target_slow [signoff_mean slow]
     dict for {side branch} $port_roots {
       lassign $branch root pins
-      if {[mean_arrival $pins] < $target_slow - [dict get $early $side] - $tolerance / 2} {
+      if {[branch_arrival $side $pins] < $target_slow + [dict get $aim $side] - $tolerance / 2} {
         add_delay_stage [$root findITerm A] ports_${side}_delay[incr stage]
         set padded 1
       }
@@ -645,9 +716,9 @@ if {[dict size $port_roots] > 0} {
       lassign $branch root pins
       set repeaters [dict get $feeds ports_$side]
       set tap [[[expr {[llength $repeaters] > 0 ? [lindex $repeaters 0] : $root}] findITerm A] getNet]
-      utl::info FLW 952 [format "Port branch %s at corner %s: tap %s, %+.1f ps from sign-off's mean clock arrival (%.1f ps)." \
+      utl::info FLW 952 [format "Port branch %s at corner %s: tap %s, mean %+.1f ps and latest %+.1f ps from sign-off's mean clock arrival (%.1f ps)." \
         $side $corner [$tap getName] [expr {([dict get [mean_arrival_by_corner $pins] $corner] - $target) * 1e12}] \
-        [expr {$target * 1e12}]]
+        [expr {([dict get [latest_arrival_by_corner $pins] $corner] - $target) * 1e12}] [expr {$target * 1e12}]]
     }
   }
 }
