@@ -51,7 +51,7 @@ $(HANDOFF)/sart_tile_final.sdc: $(TILE)/6_final.sdc
 
 # TOP
 # Each corner's model loads that corner's cell libraries and the tile's view of the same corner.
-TOP_HANDOFF := $(addprefix $(HANDOFF)/sart,.gds .lef $(VIEW_CORNERS:%=_%.lib) .v _physical.v .spef \
+TOP_HANDOFF := $(addprefix $(HANDOFF)/sart,.gds .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%_hold.lib) .v _physical.v .spef \
 	.func.sdc .shift.sdc $(if $(wildcard $(TOP_FINAL)/6_final.sdc),_final.sdc))
 TOP_VIEW_LIBS_slow = $(call orfs_var,sart,WC_NLDM_LIB_FILES) $(TILE_VIEWS)/sart_tile_slow.lib
 TOP_VIEW_LIBS_fast = $(call orfs_var,sart,BC_NLDM_LIB_FILES) $(TILE_VIEWS)/sart_tile_fast.lib
@@ -68,13 +68,27 @@ $(HANDOFF)/sart.lef: $(TOP_FINAL)/6_final.odb flow/sart/abstract.tcl flow/check_
 	flow/check_abstract.sh $@ M9
 
 # One session per corner: with several corners loaded, write_timing_model gives every model the slow
-# corner's clock-to-output.
+# corner's clock-to-output. The model is then calibrated at its ports against the routed block into a
+# setup view (sart_CORNER.lib, read for max paths) and a hold view (sart_CORNER_hold.lib, min paths).
+VIEW_SETUP_MARGIN_PS := 2
+VIEW_HOLD_MARGIN_PS := 12
+
+$(VIEW_CORNERS:%=$(HANDOFF)/sart_%_hold.lib): $(HANDOFF)/sart_%_hold.lib: $(HANDOFF)/sart_%.lib ;
+
 $(VIEW_CORNERS:%=$(HANDOFF)/sart_%.lib): $(HANDOFF)/sart_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef \
-		$(TILE)/sart_tile.views flow/sart/timing_model.tcl flow/sart/views.sdc
-	mkdir -p $(HANDOFF_LOGS)
+		$(TOP_FINAL)/6_final.v $(TILE)/sart_tile.views flow/sart/timing_model.tcl flow/sart/views.sdc \
+		flow/sart/calibrate_view.tcl flow/view_ports.tcl constraints/sart.func.sdc
+	mkdir -p $(HANDOFF_LOGS) $(HANDOFF_CHECKS)/$*
 	VIEW_DB=$< VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_DIR=$(HANDOFF) VIEW_CORNER=$* \
 	  VIEW_LIBS='$(TOP_VIEW_LIBS_$*)' VIEW_SDC=flow/sart/views.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(handoff_openroad) -log $(HANDOFF_LOGS)/sart_$*.log flow/sart/timing_model.tcl
+	VIEW_LIB=$@ VIEW_HOLD_LIB=$(HANDOFF)/sart_$*_hold.lib VIEW_CELL=sart DESIGN=sart \
+	  DESIGN_LIBS='$(TOP_VIEW_LIBS_$*)' SDC_FILE=constraints/sart.func.sdc NETLIST=$(TOP_FINAL)/6_final.v \
+	  SPEF=$(TOP_FINAL)/6_final.spef PORTS='ingest_* image_* done apb_*' WORK_DIR=$(HANDOFF_CHECKS)/$* \
+	  SETUP_MARGIN_PS=$(VIEW_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(VIEW_HOLD_MARGIN_PS) \
+	  $(STA) -no_init -threads $(HANDOFF_THREADS) -exit flow/sart/calibrate_view.tcl > $(HANDOFF_LOGS)/sart_$*_calibrate.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_LOGS)/sart_$*_calibrate.log; rm -f $@; exit 1; }
+	grep '^calibrate_view' $(HANDOFF_LOGS)/sart_$*_calibrate.log
 
 $(HANDOFF)/sart.v: $(TOP_FINAL)/6_final.v
 	mkdir -p $(HANDOFF_LOGS)
@@ -111,6 +125,7 @@ HANDOFF_ENTRIES := \
 	sart.gds=$(TOP_FINAL)/6_final.gds \
 	sart.lef=$(TOP_FINAL)/6_final.odb \
 	$(foreach corner,$(VIEW_CORNERS),sart_$(corner).lib=$(TOP_FINAL)/6_final.odb+$(TOP_FINAL)/6_final.spef+$(TILE)/sart_tile_$(corner).lib) \
+	$(foreach corner,$(VIEW_CORNERS),sart_$(corner)_hold.lib=$(TOP_FINAL)/6_final.odb+$(TOP_FINAL)/6_final.spef+$(TILE)/sart_tile_$(corner).lib) \
 	sart.v=$(TOP_FINAL)/6_final.v \
 	sart_physical.v=$(TOP_FINAL)/6_final.odb \
 	sart.spef=$(TOP_FINAL)/6_final.spef \
@@ -127,15 +142,16 @@ $(HANDOFF)/manifest.tsv: $(TILE_HANDOFF) $(TOP_HANDOFF) flow/handoff_manifest.sh
 
 # VIEW AGAINST SIGN-OFF
 # The top's slow view, in a wrapper under sart.func.sdc, against the slack that the top's own
-# sign-off timed at the ingest, image, done and APB ports, so sign-off's run comes first. The case
-# lowers every setup check of the view by 30 ps, so that it reads better and the comparison must fail.
+# sign-off timed at the ingest, image, done and APB ports, so sign-off's run comes first. The hold view
+# is read for min paths. The case lowers every setup check of the setup view by 30 ps, so that it
+# reads better and the comparison must fail.
 HANDOFF_CHECKS := $(HANDOFF)/checks
-compare_view = VIEW_LIB=$(1) VIEW_CELL=sart DESIGN=sart DESIGN_LIBS='$(TOP_VIEW_LIBS_slow)' \
+compare_view = VIEW_LIB=$(1) VIEW_HOLD_LIB=$(HANDOFF)/sart_slow_hold.lib VIEW_CELL=sart DESIGN=sart DESIGN_LIBS='$(TOP_VIEW_LIBS_slow)' \
 	SDC_FILE=constraints/sart.func.sdc SIGNOFF_DIR=$(BUILD_DIR)/signoff/sart MODE=func CORNER=SS \
 	PORTS='ingest_* image_* done apb_*' TOLERANCE_PS=0.01 WORK_DIR=$(HANDOFF_CHECKS) \
 	$(STA) -no_init -threads $(HANDOFF_THREADS) -exit scripts/compare_top_view.tcl
 
-handoff-compare: $(HANDOFF)/sart_slow.lib scripts/compare_top_view.tcl
+handoff-compare: $(HANDOFF)/sart_slow.lib scripts/compare_top_view.tcl flow/view_ports.tcl
 	mkdir -p $(HANDOFF_CHECKS)
 	$(call compare_view,$<)
 

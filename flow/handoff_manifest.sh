@@ -35,6 +35,12 @@ for entry in "$@"; do
   case $file in
     *.gds) contents="layout, fill included" ;;
     *.lef) contents="abstract: signal and supply pins, one obstruction per occupied layer" ;;
+    *_hold.lib)
+      corner=${file%_hold.lib}
+      contents="hold view (min paths) at the ${corner##*_} corner: the timing model with its outputs' arcs moved to the block's earliest paths" ;;
+    sart_slow.lib|sart_fast.lib|sart_typical.lib)
+      corner=${file%.lib}
+      contents="setup view (max paths) at the ${corner##*_} corner, written in a session with that corner only, propagated clocks and SPEF, calibrated at the ports against the routed block" ;;
     *_slow.lib|*_fast.lib|*_typical.lib)
       corner=${file%.lib}
       contents="timing model at the ${corner##*_} corner, written in a session with that corner only, propagated clocks and SPEF" ;;

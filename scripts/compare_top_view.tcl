@@ -43,73 +43,24 @@ if {!$complete} {
   exit 1
 }
 
-# WRAPPER
-# The view is the only cell of a wrapper with the same ports, so that the mode's own SDC applies to
-# it as it does to the block in sign-off.
+# VIEW
+# The setup view is read for max paths and the hold view for min paths, as chip integration reads them.
+source [file join [file dirname [info script]] .. flow view_ports.tcl]
 foreach library $::env(DESIGN_LIBS) {
   read_liberty $library
 }
-read_liberty $::env(VIEW_LIB)
-set cell [get_lib_cells -quiet */$cell_name]
-if {[llength $cell] != 1} {
-  puts "FAIL compare_top_view: the libraries hold [llength $cell] cells $cell_name, and $::env(VIEW_LIB) must hold the only one"
+read_liberty -max $::env(VIEW_LIB)
+read_liberty -min $::env(VIEW_HOLD_LIB)
+if {[catch {link_view_wrapper [library_name $::env(VIEW_LIB)] $cell_name $::env(WORK_DIR)} message]} {
+  puts "FAIL compare_top_view: $message"
   exit 1
 }
-
-set declarations {}
-set connections {}
-set iterator [$cell liberty_port_iterator]
-while {[$iterator has_next]} {
-  set port [$iterator next]
-  set name [$port name]
-  set range ""
-  regexp {\[\d+:\d+\]} [$port bus_name] range
-  lappend declarations "  [sta::liberty_port_direction $port] $range $name;"
-  lappend connections ".$name\($name\)"
-}
-$iterator finish
-
-set wrapper [file join $::env(WORK_DIR) ${cell_name}_view.v]
-set channel [open $wrapper w]
-puts $channel "module ${cell_name}_view ([join [lmap connection $connections {regsub {^\.(\w+)\(.*$} $connection {\1}}] {, }]);"
-puts $channel [join $declarations \n]
-puts $channel "  [get_name $cell] u_view ([join $connections {, }]);"
-puts $channel "endmodule"
-close $channel
-read_verilog $wrapper
-link_design ${cell_name}_view
-
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# The worst path at each port, in and out, and the clock of its budget
-set view_slack [dict create]
-foreach pattern $::env(PORTS) {
-  foreach port [get_ports $pattern] {
-    set name [get_name $port]
-    set input [expr {[get_property $port direction] eq "input"}]
-    foreach {check path_delay} {setup max hold min} {
-      if {$input} {
-        set ends [find_timing_paths -from $port -path_delay $path_delay]
-      } else {
-        set ends [find_timing_paths -to $port -path_delay $path_delay]
-      }
-      if {[llength $ends] == 0} {
-        dict set view_slack "$name $check" {}
-        continue
-      }
-      set end [lindex $ends 0]
-      set clock [get_name [get_property $end [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]]
-      dict set view_slack "$name $check" [list $input $clock [get_property $end slack]]
-    }
-  }
-}
+set view_slack [port_slacks $::env(PORTS)]
 
 # REFERENCE ARRIVAL
-# Sign-off's input and output delays count from the clock arrival at a reference register inside
-# the block, the late arrival in setup paths and the early one in hold paths. The wrapper has no such
-# register, so its SDC counts from the clock edge. Both arrivals are taken here on sign-off's own
-# netlist and parasitics under the same SDC, and each slack of the wrapper is moved by one of them.
+# Taken on sign-off's own netlist and parasitics under the same SDC, at the register that sign-off names.
 read_verilog [file join $::env(SIGNOFF_DIR) layout final.v]
 link_design $::env(DESIGN)
 set spef [file join $::env(SIGNOFF_DIR) parasitics $::env(CORNER).spef]
@@ -120,25 +71,11 @@ set ::clock_tree_built 1
 set ::clock_arrival::referenced {}
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-sta::worst_slack_cmd max
-set arrival [dict create]
+if {[catch {reference_arrivals $reference} arrival]} {
+  puts "FAIL compare_top_view: $arrival"
+  exit 1
+}
 dict for {clock pin_name} $reference {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-  if {[llength $pin] != 1} {
-    puts "FAIL compare_top_view: the reference register $pin_name is not in sign-off's netlist"
-    exit 1
-  }
-  set vertex [lindex [$pin vertices] 0]
-  foreach {side early_late} {min early max late} {
-    set times [::clock_arrival::edges $vertex rise $side]
-    set found [dict filter $times key "$clock *"]
-    if {[dict size $found] != 1} {
-      puts "FAIL compare_top_view: no single $early_late arrival of $clock at $pin_name"
-      exit 1
-    }
-    dict set arrival "$clock $early_late" [expr {1e12 * [lindex [dict values $found] 0]}]
-  }
   puts [format "reference %s %s: early %.2f ps, late %.2f ps" $clock $pin_name \
     [dict get $arrival "$clock early"] [dict get $arrival "$clock late"]]
 }
@@ -149,15 +86,22 @@ dict for {clock pin_name} $reference {
 # reads better than sign-off at a port is therefore a view that is wrong there.
 set failures 0
 set compared 0
+set unread 0
 set groups [dict create]
 puts [format "%-20s %-6s %-6s %10s %10s %8s" port check clock view_ps signoff_ps diff_ps]
 foreach pattern $::env(PORTS) {
   foreach name [lsort -dictionary [dict keys $view_slack]] {
     lassign $name name check
     if {![string match $pattern $name]} continue
+    # An input that the block never reads has no path in the view or in sign-off, and is listed only.
     if {[dict get $view_slack "$name $check"] eq ""} {
-      puts "FAIL $name $check: the view times no path at this port"
-      incr failures
+      if {[dict exists $signoff_slack "$name $check"]} {
+        puts "FAIL $name $check: the view times no path at this port, where sign-off times one"
+        incr failures
+      } else {
+        puts "none $name $check: no path in the view or in sign-off"
+        incr unread
+      }
       continue
     }
     lassign [dict get $view_slack "$name $check"] input clock slack
@@ -166,12 +110,7 @@ foreach pattern $::env(PORTS) {
       incr failures
       continue
     }
-    switch -- "$input $check" {
-      "1 setup" { set slack [expr {$slack - [dict get $arrival "$clock late"]}] }
-      "1 hold"  { set slack [expr {$slack + [dict get $arrival "$clock early"]}] }
-      "0 setup" { set slack [expr {$slack + [dict get $arrival "$clock late"]}] }
-      "0 hold"  { set slack [expr {$slack - [dict get $arrival "$clock early"]}] }
-    }
+    set slack [moved_slack $input $check $clock $slack $arrival]
     if {![dict exists $signoff_slack "$name $check"]} continue
     set signoff [dict get $signoff_slack "$name $check"]
     set difference [expr {$slack - $signoff}]
@@ -198,7 +137,7 @@ foreach pattern $::env(PORTS) {
 }
 
 if {$failures > 0} {
-  puts "FAIL compare_top_view: $failures of the comparisons fail; the view reads better than sign-off by more than $tolerance_ps ps or could not be compared"
+  puts "FAIL compare_top_view: $failures of the comparisons fail; the view reads better than sign-off by more than $tolerance_ps ps or could not be compared ($compared compared, $unread with no path in either)"
   exit 1
 }
-puts "compare_top_view: $compared port checks of $::env(VIEW_LIB) read no better than sign-off"
+puts "compare_top_view: $compared port checks of $::env(VIEW_LIB) read no better than sign-off, $unread have no path in either"
