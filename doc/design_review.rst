@@ -8,8 +8,10 @@ the plan added cases 14 to 18. Cases 19 and 20 come from the top's first
 sign-off run, and cases 21 to 24 from a review of the changes that followed
 it. Case 25 comes from the mutant runs. Cases 26 to 33 come from two
 reviews of the top's new clock structure (tile taps, port branches taken
-from the tree, scan output gates), each by a reviewer with only the
-requirements and the plan. Each row gives the failing case, its
+from the tree, scan output gates), and cases 34 to 36 from a review of its
+revision for r18 (the east port branch aimed by its latest register, the
+east column's sum registers clocked one stage later), each by a reviewer
+with only the requirements and the plan. Each row gives the failing case, its
 severity, the fix now in the plan or the interface note, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs in the
 design file.
@@ -239,9 +241,13 @@ design file.
        with their partners, so their paths still pay OCV on about 600 ps on
        each side.
      - high
-     - Open. The fix is to clock the east column's partners from the east
-       feed after its last repeater, so that the feed becomes common path.
-     - sign-off setup at SS on the spine sums of column 3 (run r17)
+     - Partly fixed. The spine adders that take the column's sums get one
+       buffer stage on their clock (about 26 ps at SS and 16 ps at FF),
+       against 65 ps of setup on their outputs and 83 ps of hold into
+       them in r17. Clocking the partners from the east feed, which would
+       make the feed common path, was not done.
+     - flow log FLW-0955, sign-off setup at SS on the spine sums of
+       column 3 (runs r17, r18)
    * - 28
      - Feed wire does not scale with corner while the tree's cells do, so a
        column aligned at SS arrives late at FF, which costs hold on every
@@ -291,3 +297,29 @@ design file.
        outputs, and sign-off's equivalence compares the tile with the
        scan outputs left out.
      - sign-off ``equiv`` and ``rtl`` at the tile; ``make reset-sim``
+   * - 34
+     - The plan gave the ECO's branch re-aim no target, so read literally
+       it would add stages to the west branch until its mean reached the
+       mean, about 15 ps of hold at FF taken from every ingest input.
+     - medium
+     - The plan now states the targets that the ECO uses, the same as the
+       tree stage's: the west branch by its mean at 25 ps early, the east
+       branch by its latest register at 5 ps late, each within 6 ps, and
+       delay is only added.
+     - ECO log FLW-0969 (run r18)
+   * - 35
+     - Aiming the east branch by its latest register leaves 50.5 ps for its
+       whole spread, and the west branch 20.5 ps below its mean. A branch
+       that spreads below its mean as the r17 east branch did above it
+       (27 to 32 ps) would put its earliest register past the 45.5 ps limit.
+     - medium
+     - No change. The earliest and latest register of each branch are read
+       from sign-off at SS, TT and FF in the run record.
+     - sign-off ``port_skew`` at SS, TT and FF (run r18)
+   * - 36
+     - Scan shift at FF: the delayed sum registers and the earlier east
+       port registers lose up to 17 ps of hold on their scan paths.
+     - low
+     - No change. Shift-mode hold is timed by sign-off, and the flow
+       repairs hold with the scan enable left free.
+     - sign-off hold in mode ``shift`` at FF (run r18)

@@ -543,8 +543,11 @@ against -24.0 ps), where r16's read input hold 10.7 ps worse.
 
 The ECO first gives a BUFx2 to every output port that a gate drives (the
 scan outputs) and measures each port branch on the routed SPEF as sign-off
-does, adding delay stages in front of a branch root that sits early at SS
-while the branch stays within 20 ps after the mean at FF. An ingest input has
+does. It adds delay stages in front of a branch root that sits more than
+6 ps before its tree-stage target at SS (the west branch's mean at 25 ps
+before sign-off's mean, the east branch's latest register at 5 ps after
+it), while the branch stays within 20 ps after the mean at FF by the same
+measure. It never takes delay out. An ingest input has
 tens of ps of setup at SS for up to 30 ps of missing hold at FF, and the
 resizer's hold buffer (11 ps at FF for 29 ps at SS) is too coarse for that
 window. The ECO therefore puts up to four BUFx2 in front of each short input
