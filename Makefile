@@ -328,6 +328,17 @@ lane-equivalence-case:
 	@$(call expect_failure,$(PYTHON_EXE) scripts/lane_equivalence.py write_gate_shut $(LANE_PROOF_DIR)/write_gate_shut, \
 	  $(LANE_PROOF_DIR)/case.log,FAIL write_gate_shut is not equivalent)
 
+# The three lane mutants that survive the bench, each against the harness that runs the tile control
+# and compares what the tile uses. Each is refuted or undecided so far, and is listed as a miss.
+LANE_SURVIVORS := flush_reset_high read_ahead_stuck step_reset_high
+
+.PHONY: lane-survivors
+
+lane-survivors:
+	mkdir -p $(LANE_PROOF_DIR)
+	@status=0; $(foreach mutant,$(LANE_SURVIVORS),$(PYTHON_EXE) scripts/lane_equivalence.py $(mutant) \
+	  $(LANE_PROOF_DIR)/$(mutant) || status=1;) exit $$status
+
 # RESET SIMULATION
 # Four-state Icarus runs from an all-unknown start, with each reset held for the minimum that the
 # interface note gives: both resets and each alone at the top, and the tile's RTL. The cases hold

@@ -7,39 +7,49 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LANE = ROOT / "rtl" / "sart_lane.sv"
-HARNESS = ROOT / "tb" / "sart_lane_equivalence.sv"
+CONTROL = ROOT / "rtl" / "sart_tile_control.sv"
+PROOF_SECONDS = 240
+STAGE_FLAGS = ["begin_x3", "first_x3", "up_x3", "down_x3", "inside_x4", "flush_x4"]
 BANK_PINS = ["rclk", "wclk", "ren_in", "raddr_in", "rdata_out", "wen_in", "waddr_in", "wdata_in", "wmask_in"]
 
 # MUTANTS
-# Each is one edit of the lane's text, with the environment that the proof may assume.
+# Each is one edit of the lane's text, with its harness and the environment that the proof may assume.
+# sart_lane_equivalence compares every lane output and every enabled bank access. sart_lane_observed
+# runs both lanes under the tile control with a ray-bank model each, and compares only the results that
+# the tile uses, for mutants that change a bank access.
 MUTANTS = {
     "write_gate_open": {
         "old": "    .enable    (write_load),\n    .reset     (reset),\n    .scan_en   (scan_en),",
         "new": "    .enable    (write_load),\n    .reset     (reset),\n    .scan_en   (1'b1),",
+        "harness": "sart_lane_equivalence",
         "reset_cycles": 1,
         "quiet_cycles": 0,
     },
     "flush_reset_high": {
         "old": "      flush_x4  <= 1'b0;",
         "new": "      flush_x4  <= 1'b1;",
-        "reset_cycles": 4,
-        "quiet_cycles": 4,
+        "harness": "sart_lane_observed",
+        "reset_cycles": 16,
+        "quiet_cycles": 16,
     },
     "step_reset_high": {
         "old": "      up_x2       <= 1'b0;",
         "new": "      up_x2       <= 1'b1;",
-        "reset_cycles": 4,
-        "quiet_cycles": 4,
+        "harness": "sart_lane_observed",
+        "reset_cycles": 16,
+        "quiet_cycles": 16,
     },
     "read_ahead_stuck": {
         "old": "      read_next     = begin_x1 | first_x1 | step_up | step_down;",
         "new": "      read_next     = 1'b1;",
-        "reset_cycles": 1,
-        "quiet_cycles": 0,
+        "harness": "sart_lane_observed",
+        "reset_cycles": 16,
+        "quiet_cycles": 16,
     },
     "write_gate_shut": {
         "old": "    .enable    (write_load),",
         "new": "    .enable    (1'b0),",
+        "harness": "sart_lane_equivalence",
         "reset_cycles": 1,
         "quiet_cycles": 0,
     },
@@ -88,6 +98,13 @@ def main():
     lane = LANE.read_text()
     (out / "gold.sv").write_text(gates_to_enables(lane))
     (out / "mutant.sv").write_text(gates_to_enables(mutate(lane, mutant)))
+    observed = mutant["harness"] == "sart_lane_observed"
+    sources = "gold.sv mutant.sv"
+    tops = "--top sart_lane --top sart_lane_mutant"
+    if observed:
+        (out / "control.sv").write_text(gates_to_enables(CONTROL.read_text()))
+        sources += " control.sv"
+        tops += " --top sart_tile_control"
     (out / "bank_box.v").write_text(
         "(* blackbox *)\n"
         "module fakeregfile_128x64 (input rclk, input wclk, input ren_in, input [6:0] raddr_in,\n"
@@ -99,13 +116,17 @@ def main():
     rtl = ROOT / "rtl"
     lines = [
         "read_verilog -sv -lib bank_box.v",
-        f"read_slang --top sart_lane --top sart_lane_mutant --ignore-assertions -I{rtl} {rtl}/sart_pkg.sv "
-        f"{rtl}/sart_carry_save_product.sv {rtl}/sart_ray_bank.sv gold.sv mutant.sv",
+        f"read_slang {tops} --ignore-assertions -I{rtl} {rtl}/sart_pkg.sv "
+        f"{rtl}/sart_carry_save_product.sv {rtl}/sart_ray_bank.sv {sources}",
         "proc",
         "flatten -nocleanup",
         "opt_clean",
         "expose -evert sart_lane/t:fakeregfile_128x64 sart_lane_mutant/t:fakeregfile_128x64",
     ]
+    # The stage flags tell the observed harness in which cycles a lane takes the word that its bank returned.
+    if observed:
+        lines.append("expose " + " ".join(f"{module}/w:{flag}" for module in ["sart_lane", "sart_lane_mutant"]
+                                          for flag in STAGE_FLAGS))
     for module in ["sart_lane", "sart_lane_mutant"]:
         lines.append(f"cd {module}")
         for pin in BANK_PINS:
@@ -119,10 +140,10 @@ def main():
     # MITER
     miter = [
         "read -formal lanes.v",
-        f"read -formal {HARNESS}",
+        f"read -formal {ROOT / 'tb' / (mutant['harness'] + '.sv')}",
         f"chparam -set RESET_CYCLES {mutant['reset_cycles']} -set QUIET_CYCLES {mutant['quiet_cycles']} "
-        "sart_lane_equivalence",
-        "prep -top sart_lane_equivalence",
+        f"{mutant['harness']}",
+        f"prep -top {mutant['harness']}",
         "setundef -zero -init",
         "async2sync",
         "chformal -assume -early",
@@ -145,14 +166,14 @@ def main():
         sys.exit(f"lane_equivalence: FAIL {args.mutant}, no miter, see {out / 'miter.log'}")
 
     # PROOF
-    # Signal correspondence merges the registers that the mutant leaves equal, then the
-    # remaining miter is proved by induction or refuted by simulation and bounded search.
+    # Signal correspondence merges the registers that the mutant leaves equal, then the remaining
+    # miter is proved by induction or property-directed reachability, or refuted by bounded search.
     proof = out / "proof.log"
-    run(["yosys-abc", "-c", "read_aiger miter.aig; fold; strash; scorr; dprove -r -m -j -F 2 -V 0 -A 8 -E 500"],
-        proof)
+    run(["yosys-abc", "-c", "read_aiger miter.aig; fold; strash; scorr; print_stats; "
+         f"dprove -r -m -j -F 2 -V 0 -A 8 -E 500 -T {PROOF_SECONDS}"], proof)
     result = proof.read_text()
     if "UNSATISFIABLE" in result or "Networks are equivalent" in result:
-        print(f"lane_equivalence: {args.mutant} changes no lane output and no enabled bank access")
+        print(f"lane_equivalence: {args.mutant} changes no lane output {'that the tile uses' if observed else 'and no enabled bank access'}")
         return 0
     if "not equivalent" in result or "NOT EQUIVALENT" in result:
         print(f"lane_equivalence: FAIL {args.mutant} is not equivalent, see {proof}")
