@@ -291,7 +291,7 @@ FLAT_SPEF_fast = FF
 flat_timing = CORNER=$(1) MODE=$(2) SDC_FILE=constraints/sart.$(2).sdc LIB_FILES='$(FLAT_LIBS_$(1))' \
 	TOP_NETLIST=$(FLAT_DIR)/sart/layout/final.v TILE_NETLIST=$(FLAT_DIR)/sart_tile/layout/final.v \
 	TOP_SPEF=$(FLAT_DIR)/sart/parasitics/$(FLAT_SPEF_$(1)).spef TILE_SPEF=$(FLAT_DIR)/sart_tile/parasitics/$(FLAT_SPEF_$(1)).spef \
-	$(3) $(STA) -no_init -exit scripts/flat_timing.tcl
+	REFERENCE_FACTS=$(FLAT_DIR)/sart/timing/$(2)/$(FLAT_SPEF_$(1))/sta.tsv $(3) $(STA) -no_init -exit scripts/flat_timing.tcl
 
 flat-timing:
 	mkdir -p $(CHECKS_DIR)
@@ -301,8 +301,8 @@ flat-timing:
 	  grep -E '^(ok |FAIL|Error|flat_timing)' $(CHECKS_DIR)/flat_timing_$(mode)_$(corner).log;)) \
 	exit $$status
 
-# Three bad inputs: the memory Liberty left out, the top's SPEF given for the tiles, and 300 ps
-# more setup uncertainty on clk.
+# Four bad inputs: the memory Liberty left out, the top's SPEF given for the tiles, 300 ps more setup
+# uncertainty on clk, and no sign-off facts to take the port budgets' reference from.
 flat-timing-case:
 	mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,$(call flat_timing,slow,func, \
@@ -312,6 +312,8 @@ flat-timing-case:
 	  $(CHECKS_DIR)/flat_timing_case_spef.log,^FAIL.* unannotated drivers)
 	@$(call expect_failure,$(call flat_timing,slow,func,SDC_FILE=tests/cases/flat_timing_tight.sdc), \
 	  $(CHECKS_DIR)/flat_timing_case_slack.log,^FAIL.* worst setup slack)
+	@$(call expect_failure,$(call flat_timing,slow,func,REFERENCE_FACTS=$(CHECKS_DIR)/no_such_facts.tsv), \
+	  $(CHECKS_DIR)/flat_timing_case_reference.log,^FAIL.* no sign-off timing facts)
 
 # LANE EQUIVALENCE
 # A lane mutant that no bench run can catch is called equivalent only after this proof. The case shuts

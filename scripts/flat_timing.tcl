@@ -119,8 +119,53 @@ set ideal [expr {[setting IDEAL_CLOCKS] eq "1"}]
 if {!$ideal} {
   set clock_tree_built 1
 }
+
+# PORT BUDGET REFERENCE
+# The port budgets count from the mean clock arrival at the top's registers, as the top's sign-off
+# takes it. Flat, that mean would take in every register inside the tiles (about 30 ps later at SS in
+# r17), so at_mean_arrival gives the register that the top's sign-off names for each clock instead.
+if {!$ideal} {
+  set references [dict create]
+  if {[setting REFERENCE_FACTS] eq "" || ![file exists [setting REFERENCE_FACTS]]} {
+    puts "FAIL $label: no sign-off timing facts at '[setting REFERENCE_FACTS]' for the port budgets' reference"
+    exit 1
+  }
+  set channel [open [setting REFERENCE_FACTS]]
+  foreach row [split [read $channel] \n] {
+    set fields [split $row \t]
+    if {[lindex $fields 0] eq "reference"} {
+      dict set references [lindex $fields 1] [lindex $fields 2]
+    }
+  }
+  close $channel
+  if {[dict size $references] == 0} {
+    puts "FAIL $label: [setting REFERENCE_FACTS] names no reference register"
+    exit 1
+  }
+  puts "     $label: port budgets count from [join [dict values $references] {, }]"
+
+  rename ::source ::flat_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::flat_source {*}$args]]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+      proc ::at_mean_arrival {clock} {
+        if {![dict exists $::references $clock]} {
+          error "the top's sign-off names no reference register for $clock"
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} [dict get $::references $clock]]]
+        if {[llength $pin] != 1} {
+          error "the reference register [dict get $::references $clock] is not in the flat netlist"
+        }
+        return [list -clock $clock -reference_pin $pin]
+      }
+    }
+    return $result
+  }
+}
 read_sdc [setting SDC_FILE]
 if {!$ideal} {
+  rename ::source ""
+  rename ::flat_source ::source
   set_propagated_clock [all_clocks]
 }
 
