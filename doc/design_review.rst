@@ -247,7 +247,7 @@ design file.
        them in r17. Clocking the partners from the east feed, which would
        make the feed common path, was not done.
      - flow log FLW-0955, sign-off setup at SS on the spine sums of
-       column 3 (runs r17, r18)
+       column 3 (r17 -7.7 ps, r18 +0.8 ps), flat timing (r18 -12.6 ps)
    * - 28
      - Feed wire does not scale with corner while the tree's cells do, so a
        column aligned at SS arrives late at FF, which costs hold on every
@@ -315,11 +315,13 @@ design file.
      - medium
      - No change. The earliest and latest register of each branch are read
        from sign-off at SS, TT and FF in the run record.
-     - sign-off ``port_skew`` at SS, TT and FF (run r18)
+     - sign-off ``port_skew`` at SS, TT and FF (run r18: 30.2 ps at most;
+       east branch -2.9 to +10.7 ps at SS, +12.5 to +25.6 ps at FF, west
+       branch down to -30.2 ps at SS)
    * - 36
      - Scan shift at FF: the delayed sum registers and the earlier east
        port registers lose up to 17 ps of hold on their scan paths.
      - low
      - No change. Shift-mode hold is timed by sign-off, and the flow
        repairs hold with the scan enable left free.
-     - sign-off hold in mode ``shift`` at FF (run r18)
+     - sign-off hold in mode ``shift`` at FF (run r18: +0.3 ps)

@@ -33,11 +33,17 @@ database it came from.
        the named layer become pins where the abstract has none
    * - Liberty
      - ``sart_tile_slow.lib``, ``_fast.lib``, ``_typical.lib``
-     - ``sart_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - setup views ``sart_slow.lib``, ``_fast.lib``, ``_typical.lib``, and
+       hold views ``sart_slow_hold.lib``, ``_fast_hold.lib``,
+       ``_typical_hold.lib``
      - ``write_timing_model`` in a session that loads one corner only, on
        the routed database with its SPEF and propagated clocks, from an SDC
        without a driving cell; each input's setup and hold are then timed
-       again under sign-off's derates and the larger figure is kept
+       again under sign-off's derates and the larger figure is kept. The
+       top's model is then timed at every port through a wrapper and
+       through the routed block under ``sart.func.sdc``, and moved where
+       it reads better, with 2 ps of margin for setup and 12 ps for hold
+       (``flow/sart/calibrate_view.tcl``)
    * - Netlist
      - ``sart_tile.v``, ``sart_tile_physical.v``
      - ``sart.v``, ``sart_physical.v``
@@ -63,16 +69,22 @@ The Liberty views read each SRAM through its typical-only Liberty, so every
 arc through a macro is an estimate. The same holds for the power figures
 below.
 
-The Liberty views are not yet safe for sign-off at the chip. Against the
-top's own sign-off at its ports (``make handoff-compare``, run r17), the
-top's slow view reads up to 10 ps better in setup, and up to 194 ps better
-in hold at the image outputs, because ``write_timing_model`` gives each
-output one clock-to-output arc, which holds the latest path, and the views
-assume an ideal clock edge at the clock pin. The tile's views read up to
-15.9 ps better than flat timing in setup and 7.7 ps in hold at the tile
-boundary for the same reasons (``make boundary-correlation``). Until the
-views carry early and late arcs, the chip must time ``sart`` with the
-netlist and SPEF for hold at its outputs.
+A Liberty timing model has one arc from the clock to each output, so one
+view cannot hold both the latest path, which setup needs, and the earliest,
+which hold needs. The chip must therefore read the top's setup view for max
+paths and its hold view for min paths (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``). In the setup view each output arc carries the
+block's latest path and each input check the larger of the model's and the
+block's own figure under OCV. In the hold view each output arc carries the
+earliest path. ``make handoff-compare`` holds both slow views to the top's
+sign-off at every port; in run r18 all 587 port checks read no better than sign-off, the closest 0.95 ps under it in hold at ``image_data``.
+
+The tile's views keep one arc a pin and are read only by the top's flow.
+They read up to 15.9 ps better than flat timing in setup and 7.7 ps in hold
+at the tile boundary (``make boundary-correlation``, run r17), because each
+input check is taken at an ideal transition, the clock edge at the tile's
+clock pin is ideal, and each output has one arc. The top's sign-off and
+flat timing (``make flat-timing``) are the figures of record inside ``sart``.
 
 Withdrawn views and their replacements
 --------------------------------------
@@ -114,23 +126,23 @@ the edge at that pin no slower than the BUFx2 that the SDC assumes, within the v
 delay at the ``clk`` pin is given by the ``max_clock_tree_path`` and
 ``min_clock_tree_path`` arcs of each corner's Liberty view.
 
-.. list-table:: Clock insertion at the ``clk`` pin (run r17)
+.. list-table:: Clock insertion at the ``clk`` pin (run r18)
    :header-rows: 1
 
    * - Corner
      - ``sart`` registers, mean; range in the Liberty view
      - ``sart_tile`` port registers, mean
    * - SS
-     - 611.8 ps (sign-off); Liberty 327.5 to 714.3 ps
+     - 618.0 ps (sign-off); Liberty 328.4 to 727.3 ps
      - 264.9 ps
    * - TT
-     - 476.8 ps (sign-off); Liberty 258.3 to 567.4 ps
+     - 482.2 ps (sign-off); Liberty 258.8 to 578.7 ps
      - 205.8 ps
    * - FF
-     - 400.7 ps (sign-off); Liberty 220.4 to 485.7 ps
+     - 405.7 ps (sign-off); Liberty 220.7 to 496.0 ps
      - 172.4 ps
 
-``pclk`` reaches its 75 registers in 54.9 to 59.5 ps at SS. The port
+``pclk`` reaches its 75 registers in 54.9 to 59.5 ps at SS (run r17). The port
 budgets count from the registers' mean clock arrival, so the chip
 balances its tree to the mean at the ``clk`` pin plus the figure above, at
 each corner. The tile's figure is the mean latency of its port registers
@@ -194,12 +206,12 @@ grid down to the tile's pins.
      - Power of the workload
    * - ``sart_tile``
      - 0.6 %
-     - 0.45 % (r17)
-     - 107.9 mW (r17)
+     - 0.45 % (r18)
+     - 107.9 mW (r18)
    * - ``sart``
      - 1.9 %
-     - 0.84 % (r17)
-     - 869.5 mW with the eight tiles (r17)
+     - 0.84 % (r18)
+     - 869.5 mW with the eight tiles (r18)
 
 The power is that of the bench's sustained workload, with the SRAMs at
 3 mW for each 256x64 macro and 2 mW for each ray bank as the specification

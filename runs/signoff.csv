@@ -1,19 +1,19 @@
 name,figure,value
 sart,bench_image_latency_cycles,18284
 sart,bench_subset_cycles,9008
-sart,cell_area_um2,6166.44
+sart,cell_area_um2,6159.7
 sart,core_area_um2,203245
 sart,die_area_um2,209467
 sart,excepted_endpoints,353
 sart,exceptions,17
-sart,hold_slack_ns,-0.012701
+sart,hold_slack_ns,0.000257
 sart,max_delays_ns,10.909
 sart,period_ns,0.909
-sart,power_mw,869.496
-sart,setup_slack_ns,-0.012783
+sart,power_mw,869.498
+sart,setup_slack_ns,-0.014238
 sart,synth_cells,29697
 sart,timed_endpoints,31616
-sart,wire_length_um,509653
+sart,wire_length_um,509590
 sart_tile,bench_image_latency_cycles,18284
 sart_tile,bench_subset_cycles,9008
 sart_tile,cell_area_um2,4408.29
