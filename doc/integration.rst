@@ -77,7 +77,8 @@ paths and its hold view for min paths (in OpenSTA, ``read_liberty -max`` and
 block's latest path and each input check the larger of the model's and the
 block's own figure under OCV. In the hold view each output arc carries the
 earliest path. ``make handoff-compare`` holds both slow views to the top's
-sign-off at every port; in run r18 all 587 port checks read no better than sign-off, the closest 0.95 ps under it in hold at ``image_data``.
+sign-off at every port; in run r18 all 587 port checks read no better than
+sign-off, the closest 0.95 ps under it in hold at ``image_data``.
 
 The tile's views keep one arc a pin and are read only by the top's flow.
 They read up to 15.9 ps better than flat timing in setup and 7.7 ps in hold

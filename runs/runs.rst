@@ -240,3 +240,23 @@ on its typical-only Liberty and is an estimate.
      - 0
      - 0
      - 209,467 um2 die; port skew 54.9 ps east; 4 slew pins
+   * - r18
+     - tile
+     - ff2e6b5, clean clone, empty build folder, ``make signoff``, 8 threads
+     - synthesis to GDS, views, sign-off with ``--record``
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 ps at FF (sign-off)
+     - 0
+     - 0
+     - 20,727 um2 die, 57.4 % utilization routed, SIGNOFF PASS, the same figures as r17
+   * - r18
+     - top, after the ECO
+     - ff2e6b5, same run, tile views of r18, 8 threads
+     - synthesis to GDS, ECO, sign-off with ``--record``, own checks
+     - -14.2 (sign-off)
+     - -14.2 (sign-off)
+     - +0.3 ps at FF, every corner passes (sign-off)
+     - 0
+     - 0
+     - 209,467 um2 die; port skew within the limit; 2 slew pins; SIGNOFF FAIL in the run on a stale pending row, SIGNOFF OPEN (28 passed) with the list renewed

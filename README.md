@@ -11,52 +11,67 @@ stand in two rows beside it.
 
 ![Routed top from its merged GDS: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_gds.png)
 
-The design is **not signed off**. Both levels were rebuilt from an empty
-build folder in run r17. The partition `sart_tile` gives SIGNOFF PASS on its
-routed layout, with its three planted faults caught. The top was rebuilt on
-tile views that now carry OCV at their inputs, with a clock structure that
-feeds each tile column and each port branch from a tap inside the register
-tree, and routed to GDS with its timing ECO. On that layout sign-off on the
-top passes DRC, LVS, routing, grid, IR (0.84 %), parasitics, power, the
-logic and function checks and its two planted faults (27 checks). It misses
-setup by 12.8 ps, hold by 12.7 ps, the port skew limit on the east port
-branch by up to 9.5 ps and the slew limit on four pins. Every timing miss
-lies on the east port branch or in the east column of tiles. Flat timing
-across both levels misses setup by 18.1 ps and hold by 12.7 ps, and the tile
-views read up to 15.9 ps better than flat timing at the tile boundary. Every miss stands in
-`signoff/pending` with its figure, and sign-off on the top ends SIGNOFF OPEN (28
-passed; open: slack, clocks, electrical; run r17).
+The design is **not signed off**. Release 1.0 is the layout of run r18, the
+first `make signoff` run as one command, from a clean clone of commit
+ff2e6b5 with an empty build folder. The partition `sart_tile` gives SIGNOFF
+PASS there, with its three planted faults caught. The top `sart` passes DRC,
+LVS, routing, grid, IR, parasitics, power, port skew, hold at every corner,
+the logic and function checks and its two planted faults, and misses two
+targets by small margins: setup at SS by 14.2 ps on one endpoint (a
+broadcast register into the east column of tiles), and the slew limit on two
+pins by up to 4.5 ps. Sign-off on the top in that run ended SIGNOFF FAIL,
+because the pending list that it read still held r17's port skew row, under
+which nothing failed any more. A second full run on the same layout with the
+list renewed gave SIGNOFF OPEN (28 passed; open: slack, electrical). Every
+miss stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
 a report, a review or a failing test.
 
+## Release 1.0
+
+| Item | Value |
+|---|---|
+| Commit of the run | ff2e6b5, `make signoff SIGNOFF_FLAGS=--record` from a clean clone, build folder empty, tile 8 and top 8 threads (run r18) |
+| Commit of the release | the commit tagged `v1.0`, whose flow stage inputs are those of ff2e6b5; it adds the view calibration of `make handoff`, the flat-timing reference, the lane survivor proof, the run records and this file |
+| `sart_tile` | SIGNOFF PASS (28 passed) |
+| `sart` | SIGNOFF FAIL in the run (a stale pending row); SIGNOFF OPEN (28 passed; open: slack, electrical) in a second full run on the same layout with the list renewed |
+| Hand-off views | `make handoff` on the r18 build folder at commit a971672, which rebuilt no flow stage: both levels' GDS, LEF, Liberty (the top's with setup and hold views per corner), netlists, SPEF and SDC, listed in `build/handoff/manifest.tsv` |
+| `signoff run --release` | not run, because the top does not sign off |
+| Open | the top's setup (-14.2 ps) and slew (2 pins) misses, flat timing at SS (-15.6 ps, 4 endpoints), the tile views up to 13.4 ps better than flat timing at the tile boundary, the mutant survivors without a proof |
+
+The top is released from this best routed database, with the misses above
+standing open.
+
 ## Targets and results
 
-Figures are from the `signoff` runs of r17, on layouts that the flow of
-commit d989d9b builds, unless a run of the project's own script is named. Every
-figure through an SRAM rests on its typical-only Liberty and is an estimate.
+Figures are from the `signoff` runs of r18 on the layouts that `make
+signoff` built at commit ff2e6b5, unless a run of the project's own script
+is named. Every figure through an SRAM rests on its typical-only Liberty
+and is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r17 |
-| Image exact against the reference model | bit exact | every bench run passes on the RTL and on both netlists (gatesim) | r17 |
-| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r17 |
-| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r17 |
-| Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF) | r17 |
-| Top setup at SS | slack at least 0 | -12.8 ps, 5 endpoints, after the ECO | r17 |
-| Top hold at FF | slack at least 0 | -12.7 ps, 80 endpoints, after the ECO | r17 |
-| Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed; the ingest inputs meet setup at SS and hold at FF; the east port branch is up to 54.9 ps after the mean (TT) against sign-off's 45.5 ps | r17 |
-| Partition utilization | 54 % | 54.5 % placed, 57.4 % routed with the clock tree and hold buffers | r09, r17 |
-| Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1, 209,467 um2 of at most 210,000), tile 131.004 x 158.22 um (20,727 um2 of at most 20,800), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r17 |
-| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r17 |
-| SLVT share | at most 28 % | tile 8.2 %, top 10.5 %, block 8.5 % | `make slvt-share`, r17 |
-| Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile; 0.84 % top | r17 |
-| Power | estimate 0.6 W | 869.5 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r17 |
-| Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r17 |
+| Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r18 |
+| Image exact against the reference model | bit exact | every bench run passes on the RTL and on both netlists (gatesim) | r18 |
+| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r18 |
+| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r18 |
+| Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF, at a reciprocal input); +15.8 ps between the tile's own registers | r18; the internal figure from OpenSTA on r17's identical tile |
+| Top setup at SS | slack at least 0 | -14.2 ps, 1 endpoint, after the ECO | r18 |
+| Top hold at SS, TT and FF | slack at least 0 | +0.3 ps (FF), +15.5 ps (TT), +27.3 ps (SS) | r18 |
+| Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed, every port register within 45.5 ps of the mean clock arrival (east branch latest +10.7 ps at SS, +25.6 ps at FF; west branch earliest -30.2 ps at SS) | r18 |
+| Partition utilization | 54 % | 54.5 % placed, 57.4 % routed with the clock tree and hold buffers | r09, r18 |
+| Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1, 209,467 um2 of at most 210,000), tile 131.004 x 158.22 um (20,727 um2 of at most 20,800), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r18 |
+| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r18 |
+| SLVT share | at most 28 % | tile 8.2 %, top 10.6 %, block 8.5 % | `make slvt-share`, r18 |
+| Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile; 0.84 % top | r18 |
+| Power | estimate 0.6 W | 869.5 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r18 |
+| Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r18 |
 | SRAMs | 128 planned at eight lanes | 112 (14 a tile at six lanes) | r02 |
-| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; the top's scan outputs read 0 outside shift | `make scan-shift-tile scan-shift-top`, r17 |
-| Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r17 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels (tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20) | r17, CI |
+| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; the top's scan outputs read 0 outside shift | `make scan-shift-tile scan-shift-top`, r18 |
+| Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r18 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels (tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20) | r18, CI |
+| Flat timing across both levels | slack at least 0 | func setup -15.6 ps at SS (4 endpoints: the broadcast register of the top's setup miss and 3 east-column sums), func and shift hold +0.2 ps at FF, shift setup passes | `make flat-timing`, r18 |
 
 runs/runs.rst holds every run that decided something, with a record of each.
 The hand-off views, the withdrawn views with their replacements and the
@@ -91,8 +106,8 @@ signed off.
 | `make tile-final`, `make tile-views` | the partition to GDS, then its abstract, netlist and one Liberty view per corner |
 | `make top-final` | the top to GDS on the tile's views |
 | `make top-eco` | the timing ECO on the routed top, which sign-off reads |
-| `make handoff` | both levels' GDS, LEF, Liberty per corner, netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow Liberty to the top's sign-off at its ports |
-| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; it takes about three hours and runs outside CI, and it has not been run as one command (runs r15 to r17 ran its stages one by one) |
+| `make handoff` | both levels' GDS, LEF, Liberty per corner (the top's as a setup view and a hold view, each calibrated at the ports against the routed block), netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow setup and hold views to the top's sign-off at its ports |
+| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; the tile's sign-off and checks run beside the top's flow, the top's checks beside its sign-off. It takes about four and a half hours on this machine and runs outside CI (run r18). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
 
 A stage is redone when the content of its inputs changes, not their dates.
@@ -131,9 +146,11 @@ a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
 `check-withdrawn-gds`, `check-floorplan-tile`, `check-floorplan-top`
 (`floorplan-figures-case`), `lane-equivalence`, `boundary-correlation`
 (the tile views against flat timing at the tile boundary) and
-`handoff-compare` (the top's slow view against the top's sign-off at its
-ports). Run r17: flat timing, the boundary correlation and the view
-comparison fail, every other own check passes.
+`handoff-compare` (the top's slow views against the top's sign-off at its
+ports). `lane-survivors` holds the three lane mutants that survive the
+bench against the lane with the tile control. Run r18: flat timing and the boundary correlation fail, `lane-survivors`
+fails (it was not part of the run), and every other own check passes, the
+view comparison included.
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
 bug in the design's own hazards, and requires the bench or
@@ -141,65 +158,57 @@ bug in the design's own hazards, and requires the bench or
 
 ## Open items
 
-- The east port branch of the top (`image_*` and `done` registers) has
-  registers 50.4 ps (SS) to 54.9 ps (TT) after the mean clock arrival on the
-  routed top, against sign-off's 45.5 ps, although the branch's mean was
-  23 ps after the mean in the ECO's session (run r17). It also causes the remaining setup miss
-  (-12.8 ps, `done` launched on the branch into the sequencer) and the hold
-  misses (-12.7 ps, 80 endpoints into the branch's output slots). The ECO
-  re-aims a branch by its mean, and the fix is to aim it by its latest
-  register, with an earlier tap, in a second ECO round.
-- The east column of tiles shares only the clock pin buffer with its partner
-  registers, because no tap inside the tree reaches it in time (design
-  review, case 27), and two of its sums into the spine miss setup by up to
-  7.7 ps, where the west column's have +47.4 ps with 309 ps of common clock
-  path. Registers that serve every column are nobody's partners (case 29).
-- Four pins are over their slew limit after the ECO (a tile input at
-  143.2 ps against 80 ps, one top pin at 354 ps against 320 ps). The ECO's
-  last view rests on global-route parasitics, and a second round on
-  sign-off's parasitics that reroutes only the nets it touches was not run.
-- The tile views are still optimistic at the boundary
-  (`make boundary-correlation`, run r17): up to 15.9 ps in setup at SS and
-  7.7 ps in hold at FF against flat timing, where 2 ps is allowed. The
-  causes are one scalar check per input taken at an ideal transition, the
-  ideal clock edge at the tile's clock pin (the top gives 46 to 56 ps), and
-  one clock-to-output arc that holds the latest path. Flat timing
-  (`make flat-timing`) misses setup by 18.1 ps at SS (105 endpoints, the east
-  column's sums and the ingest inputs, whose budgets in the flat view count
-  from a mean that includes the tiles' registers) and hold by 12.7 ps at FF
-  on the east port branch; no miss lies inside a tile.
-- The top's own Liberty views read better than the top's sign-off at its
-  ports (`make handoff-compare`, run r17): up to 10 ps in setup and, at the
-  image outputs, 123 to 194 ps in hold, since each output has one
-  clock-to-output arc that holds the latest path. The integration note says
-  so.
-- The tile closes with the clock pin driven by BUFx2 in its own sign-off,
-  while the top drives it at 46 to 56 ps, and its hold margin inside is
-  6.4 ps, not the 10 ps that flat timing asks for.
-- `make signoff` has not been run as one command from a clean checkout. Run
-  r17 ran its stages one by one from an empty build folder, with the ECO
-  restarted twice (the changes are in the run record).
-- Mutant survivors that no bench run has caught. Each changes only clock-gate
-  enables, memory pins in idle cycles, reads whose data no output uses or a
-  ray-bank write into an entry that is overwritten before it is read, so no
-  check at the ports can see it, and only one has a proof. At the top,
-  the write clock gate of `u_tile[5].u_lane[3]` held open is proved equivalent
-  (design review, case 25). The reset value 1 of `flush_x4` in
-  `u_tile[5].u_lane[5]` adds one ray-bank write after each reset, into an
-  entry outside the written interval that the next forward pass overwrites
-  before any read. The reset value 1 of `up_x2` in `u_tile[5].u_lane[3]`
-  reaches only registers whose gates are closed while the lane is idle after
-  reset. In the partition, `busy` of the control stuck at 1 (through
-  `|stage_valid`) opens the gates of registers that are rewritten before use,
-  reciprocal buffer 1 reading in every cycle changes its output only while it
-  is written or not yet read in the pass, the reset value 1 of the active
-  buffer is replaced by every BACKWARD before its first read, and the
-  read-ahead strobe of `u_lane[1]` stuck at 1 in backward mode adds reads and
-  one flush at the start of the next forward pass, into an entry outside the
-  interval. The proof of the lane (`scripts/lane_equivalence.py`) refutes the
-  last one and `flush_x4` as they stand, because both change an enabled bank
-  access, and does not decide `up_x2`, so these need the ray bank's contents
-  or the tile's commands in the proof.
+- Top setup at SS: -14.2 ps on one endpoint, `u_decoder.recip_data[105]`
+  into `u_tile[3]/recip_data[105]` (run r18). The decoder's broadcast
+  registers serve every tile column, so they are nobody's partners in the
+  tile taps and share only the clock pin buffer with the east column's feed
+  (design review, case 29). A repeater stage for each column at the same
+  cycle would fix it and is an RTL change that was not made.
+- Two pins over the slew limit at SS, `place10310/A` (324.5 ps) and
+  `place11280/A` (323.1 ps) against 320 ps, on long wires after the ECO's
+  reroute (run r18). A second ECO round on sign-off's parasitics that
+  reroutes only the nets it touches was not written.
+- The ECO routes every signal net again, clock nets included. On r17's
+  databases that moved the east port branch 18.5 ps later, and in r18 it
+  moved it 10.5 ps earlier than the ECO's session read it. Keeping the clock
+  wires was tried and stopped before the trial finished (run record r18).
+- Flat timing across both levels (`make flat-timing`): func setup -15.6 ps at SS on 4 endpoints
+  (the broadcast register of the top's setup miss into `u_tile[3]` and three
+  east-column sums into the spine, which sign-off through the tile views
+  reads at +0.8 ps); hold and shift pass (run r18, with the port budgets
+  counted from the register that the top's sign-off names). The run's own
+  flat timing, at ff2e6b5, still counted the budgets from a mean over every
+  register of both levels and also missed at 22 ingest inputs by up to
+  4.7 ps.
+- The tile views still read better than flat timing at the tile boundary
+  (`make boundary-correlation`): up to 13.4 ps in setup at SS and 8.5 ps
+  in hold at FF, where 2 ps is allowed (run r18). The causes are one scalar
+  check per input taken at an ideal transition, the ideal clock edge at the
+  tile's clock pin (the top gives 46 to 56 ps), and one clock-to-output arc
+  that holds the latest path. The tile closes with the clock pin driven by
+  BUFx2 in its own sign-off.
+- The top's setup and hold views read no better than the top's sign-off at
+  any of 587 port checks (`make handoff-compare`, run r18), the closest
+  0.95 ps under it in hold at `image_data`. The views' hold margin of 12 ps
+  was taken from r17's databases, so r18 is its first test, and one more
+  run would show whether 12 ps holds.
+- Mutant survivors. Seven mutants survive the bench at the two levels and
+  pass both levels' mutant bars. A bench check on internal signals would
+  catch the tile's four, but sign-off's design check refuses a bench that
+  reaches inside the design, and the mutant runs simulate a flattened copy,
+  so such a check could not count. At the top, the write clock gate of
+  `u_tile[5].u_lane[3]` held open is proved equivalent (design review,
+  case 25). The other two top survivors and the tile's read-ahead survivor
+  are lane mutants: `make lane-survivors`, which runs the lane under the
+  tile control with a ray-bank model, refutes `flush_reset_high` and
+  `read_ahead_stuck` (a reset during a pass loads a differing bank word into
+  the backward window) and leaves `step_reset_high` undecided after 240 s.
+  They are therefore not shown equivalent, and the tile most likely never
+  uses the differing word, which only a proof at the tile's outputs would
+  settle. The tile's other three survivors (`busy` through `|stage_valid`
+  stuck at 1, reciprocal buffer 1 reading in every cycle, the reset value
+  of the active buffer) change only gate enables and reads whose data the
+  pipeline overwrites before use, by reading of the RTL, and have no proof.
 - The ray-bank flush spacing that replaces the plan's bypass rests on a
   search of geometries and on the bench's assertion, not on a proof (plan,
   section Subset schedule). No bench run brings two flushes of one entry
