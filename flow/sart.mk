@@ -76,10 +76,15 @@ TOP_FINAL := $(TOP_ECO)
 top_eco_orfs = $(top_orfs) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_STAMPS := $(STAMPS)/sart_$(ECO_VARIANT)
 ECO_MARGIN := 8
+# Slew margin of the ECO's repair, in percent of the limit. In r18 the ECO's repair at 20 % left no
+# slew miss on its global-route parasitics, and sign-off read 324.5 and 323.1 ps against 320 ps on two
+# long spine nets after the reroute, so those nets were read at least 27 % short: 35 % leaves them
+# 264 ps at that ratio.
+ECO_SLEW_MARGIN := 35
 
 top-eco: $(TOP_ECO)/6_final.gds
 
-$(ECO_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = margin $(ECO_MARGIN)
+$(ECO_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = margin $(ECO_MARGIN) slew $(ECO_SLEW_MARGIN)
 $(ECO_STAMPS)_6_1_fill.sha256: $(TOP_STAMPS)_6_final.sha256 flow/eco.tcl flow/eco_net_names.tcl constraints/sart.func.sdc
 
 $(TOP_ECO)/6_1_fill.odb: $(ECO_STAMPS)_6_1_fill.sha256 | $(TOP)/6_final.odb
@@ -89,7 +94,8 @@ $(TOP_ECO)/6_1_fill.odb: $(ECO_STAMPS)_6_1_fill.sha256 | $(TOP)/6_final.odb
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_route.sdc
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(TOP)/6_final.spef ECO_SETUP_MARGIN=$(ECO_MARGIN) ECO_HOLD_MARGIN=$(ECO_MARGIN) run
+	  ECO_SPEF=$(TOP)/6_final.spef ECO_SETUP_MARGIN=$(ECO_MARGIN) ECO_HOLD_MARGIN=$(ECO_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) run
 	test -f $@
 
 $(ECO_STAMPS)_6_final.sha256: $(ECO_STAMPS)_6_1_fill.sha256

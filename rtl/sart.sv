@@ -117,11 +117,15 @@ module sart
   logic [1:0]          cmd_op;
   logic                cmd_buffer;
   logic                cfg_valid;
-  logic [3:0]          cfg_lane;
-  logic [31:0]         cfg_data;
+  logic [COLUMNS-1:0][3:0]    cfg_lane;              // the decoder's copy for each tile column
+  logic [COLUMNS-1:0][31:0]   cfg_data;
   logic [TILES-1:0]    recip_valid;
-  logic [8:0]          recip_addr;
-  logic [127:0]        recip_data;
+  logic [COLUMNS-1:0][8:0]    recip_addr;
+  logic [COLUMNS-1:0][127:0]  recip_data;
+  logic [TILES-1:0][3:0]      tile_cfg_lane;
+  logic [TILES-1:0][31:0]     tile_cfg_data;
+  logic [TILES-1:0][8:0]      tile_recip_addr;
+  logic [TILES-1:0][127:0]    tile_recip_data;
   logic                res_rd;
   logic [8:0]          res_bin;
   logic [1:0]          res_group;
@@ -382,6 +386,10 @@ module sart
     assign tile_id[t]   = 3'(t);
     assign res_valid[t] = (t % 4 < 2) ? res_valid_west : res_valid_east;
     assign res_data[t]  = (t % 4 < 2) ? res_data_west : res_data_east;
+    assign tile_cfg_lane[t]   = cfg_lane[t % COLUMNS];
+    assign tile_cfg_data[t]   = cfg_data[t % COLUMNS];
+    assign tile_recip_addr[t] = recip_addr[t % COLUMNS];
+    assign tile_recip_data[t] = recip_data[t % COLUMNS];
   end
 
   sart_tile u_tile [TILES-1:0] (
@@ -392,11 +400,11 @@ module sart
     .cmd_op      (cmd_op),
     .cmd_buffer  (cmd_buffer),
     .cfg_valid   (cfg_valid),
-    .cfg_lane    (cfg_lane),
-    .cfg_data    (cfg_data),
+    .cfg_lane    (tile_cfg_lane),
+    .cfg_data    (tile_cfg_data),
     .recip_valid (recip_valid),
-    .recip_addr  (recip_addr),
-    .recip_data  (recip_data),
+    .recip_addr  (tile_recip_addr),
+    .recip_data  (tile_recip_data),
     .res_rd      (res_rd),
     .res_bin     (res_bin),
     .res_group   (res_group),

@@ -41,12 +41,12 @@ module sart_decoder
   output logic [127:0] sample_data,
 
   // TILES
-  output logic         cfg_valid,
-  output logic [3:0]   cfg_lane,
-  output logic [31:0]  cfg_data,
-  output logic [7:0]   recip_valid,
-  output logic [8:0]   recip_addr,
-  output logic [127:0] recip_data
+  output logic                           cfg_valid,
+  output logic [COLUMNS-1:0][3:0]        cfg_lane,    // one repeater copy for each tile column
+  output logic [COLUMNS-1:0][31:0]       cfg_data,
+  output logic [7:0]                     recip_valid,
+  output logic [COLUMNS-1:0][8:0]        recip_addr,
+  output logic [COLUMNS-1:0][127:0]      recip_data
 );
 
   localparam logic [1:0] KIND_GEOMETRY = 2'd0;
@@ -105,18 +105,14 @@ module sart_decoder
   logic [127:0] beat_data_q;
   logic        sample_valid_q;
   logic        cfg_valid_r;
-  logic [3:0]  cfg_lane_r;
-  logic [31:0] cfg_data_r;
   logic [7:0]  recip_valid_r;
-  logic [8:0]  recip_addr_r;
-  logic [127:0] recip_data_r;
 
   logic        cfg_load;
   logic        beat_load;
   logic        cfg_clk;
   logic        beat_clk;
-  logic        cfg_repeat_clk;
-  logic        recip_repeat_clk;
+  logic [COLUMNS-1:0] cfg_repeat_clk;
+  logic [COLUMNS-1:0] recip_repeat_clk;
 
   // HEADER CHECK
   assign header_seen  = beat_valid & (stream == STREAM_HUNT) & (beat_data[31:0] == HEADER_TAG);
@@ -343,22 +339,11 @@ module sart_decoder
   assign sample_data  = beat_data_q;
 
   // SPINE REPEATERS
-  sart_clock_gate u_cfg_repeat_gate (
-    .clk       (clk),
-    .enable    (cfg_valid_q),
-    .reset     (!rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (cfg_repeat_clk)
-  );
-
-  sart_clock_gate u_recip_repeat_gate (
-    .clk       (clk),
-    .enable    (recip_valid_q != 8'd0),
-    .reset     (!rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (recip_repeat_clk)
-  );
-
+  // Each tile column has its own copy of the configuration and reciprocal repeaters, behind a clock
+  // gate of its own, so that a copy sits beside the column that it feeds and is clocked from that
+  // column's branch. One copy for all four columns drove the east column's pins across the spine and
+  // missed setup there (design review, case 29). The copies load in the same cycle as the single
+  // register did, so the round trip and every latency stay as they were. Tile t is in column t % 4.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid_r   <= 1'b0;
@@ -369,21 +354,46 @@ module sart_decoder
     end
   end
 
-  always_ff @(posedge cfg_repeat_clk) begin
-    cfg_lane_r <= cfg_lane_q;
-    cfg_data_r <= cfg_data_q;
-  end
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [3:0]   cfg_lane_r;
+    logic [31:0]  cfg_data_r;
+    logic [8:0]   recip_addr_r;
+    logic [127:0] recip_data_r;
 
-  always_ff @(posedge recip_repeat_clk) begin
-    recip_addr_r <= recip_addr_q;
-    recip_data_r <= beat_data_q;
+    sart_clock_gate u_cfg_repeat_gate (
+      .clk       (clk),
+      .enable    (cfg_valid_q),
+      .reset     (!rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (cfg_repeat_clk[c])
+    );
+
+    // A column's copy loads only for a beat addressed to one of its two tiles
+    sart_clock_gate u_recip_repeat_gate (
+      .clk       (clk),
+      .enable    (recip_valid_q[c] | recip_valid_q[c + COLUMNS]),
+      .reset     (!rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (recip_repeat_clk[c])
+    );
+
+    always_ff @(posedge cfg_repeat_clk[c]) begin
+      cfg_lane_r <= cfg_lane_q;
+      cfg_data_r <= cfg_data_q;
+    end
+
+    always_ff @(posedge recip_repeat_clk[c]) begin
+      recip_addr_r <= recip_addr_q;
+      recip_data_r <= beat_data_q;
+    end
+
+    assign cfg_lane[c]   = cfg_lane_r;
+    assign cfg_data[c]   = cfg_data_r;
+    assign recip_addr[c] = recip_addr_r;
+    assign recip_data[c] = recip_data_r;
   end
 
   assign cfg_valid   = cfg_valid_r;
-  assign cfg_lane    = cfg_lane_r;
-  assign cfg_data    = cfg_data_r;
   assign recip_valid = recip_valid_r;
-  assign recip_addr  = recip_addr_r;
-  assign recip_data  = recip_data_r;
 
 endmodule
