@@ -38,6 +38,7 @@ module sart
 
   localparam int SAMPLE_QUEUE_DEPTH = 4;
   localparam int IMAGE_QUEUE_DEPTH  = 16;
+  localparam int COLUMNS            = TILES / 2;       // tile t sits in column t % COLUMNS
 
   // RESETS
   logic                clk_rst_n;
@@ -258,7 +259,8 @@ module sart
   );
 
   sart_decoder #(
-    .SAMPLE_CREDITS (SAMPLE_QUEUE_DEPTH)
+    .SAMPLE_CREDITS (SAMPLE_QUEUE_DEPTH),
+    .COLUMNS        (COLUMNS)
   ) u_decoder (
     .clk               (clk),
     .rst_n             (decoder_rst_n),

@@ -2,7 +2,8 @@
 module sart_decoder
   import sart_pkg::*;
 #(
-  parameter int SAMPLE_CREDITS = 4                     // entries of the sample queue
+  parameter int SAMPLE_CREDITS = 4,                    // entries of the sample queue
+  parameter int COLUMNS        = 4                     // tile columns, each with its own repeaters
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -33,7 +33,6 @@ package sart_pkg;
 
   // SCAN
   localparam int TILES        = 8;
-  localparam int COLUMNS      = TILES / 2;             // tile t sits in column t % COLUMNS
   localparam int TILE_CHAINS  = 4;
   localparam int TOP_CHAINS   = 5;                     // four clk chains, one pclk chain
   localparam int SCAN_CHAINS  = TILES * TILE_CHAINS + TOP_CHAINS;
