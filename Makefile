@@ -331,15 +331,21 @@ lane-equivalence-case:
 	  $(LANE_PROOF_DIR)/case.log,FAIL write_gate_shut is not equivalent)
 
 # The three lane mutants that survive the bench, each against the harness that runs the tile control
-# and compares what the tile uses. Each is refuted or undecided so far, and is listed as a miss.
+# and compares what the tile uses. The case loses the read of r[b+1] in the backward pass, which the
+# harness must refute.
 LANE_SURVIVORS := flush_reset_high read_ahead_stuck step_reset_high
 
-.PHONY: lane-survivors
+.PHONY: lane-survivors lane-survivors-case
 
 lane-survivors:
 	mkdir -p $(LANE_PROOF_DIR)
 	@status=0; $(foreach mutant,$(LANE_SURVIVORS),$(PYTHON_EXE) scripts/lane_equivalence.py $(mutant) \
 	  $(LANE_PROOF_DIR)/$(mutant) || status=1;) exit $$status
+
+lane-survivors-case:
+	mkdir -p $(LANE_PROOF_DIR)
+	@$(call expect_failure,$(PYTHON_EXE) scripts/lane_equivalence.py read_above_lost $(LANE_PROOF_DIR)/read_above_lost, \
+	  $(LANE_PROOF_DIR)/survivors_case.log,FAIL read_above_lost is not equivalent)
 
 # RESET SIMULATION
 # Four-state Icarus runs from an all-unknown start, with each reset held for the minimum that the
@@ -381,7 +387,8 @@ check-withdrawn-gds-case:
 # the checks that read the routed top beside the top's sign-off. The timing checks read the top's
 # parasitics from its sign-off, so they come last. SIGNOFF_FLAGS=--record records the figures.
 SIGNOFF_TILE_CHECKS := scan-shift-tile scan-shift-case reset-sim reset-sim-case check-withdrawn-case \
-	check-withdrawn-gds-case check-floorplan-tile lane-equivalence lane-equivalence-case
+	check-withdrawn-gds-case check-floorplan-tile lane-equivalence lane-equivalence-case lane-survivors \
+	lane-survivors-case
 SIGNOFF_TOP_CHECKS := scan-shift-top slvt-share slvt-share-case check-withdrawn check-withdrawn-gds \
 	check-floorplan-top floorplan-figures-case
 SIGNOFF_TIMING_CHECKS := flat-timing flat-timing-case boundary-correlation boundary-correlation-case

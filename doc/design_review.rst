@@ -325,3 +325,19 @@ design file.
      - No change. Shift-mode hold is timed by sign-off, and the flow
        repairs hold with the scan enable left free.
      - sign-off hold in mode ``shift`` at FF (run r18: +0.3 ps)
+   * - 37
+     - Three lane mutants survive every bench run at the top: the reset
+       value of the flush stage flag inverted, the reset value of the
+       upward step flag inverted, and the backward read request stuck at
+       1. A reset in the middle of a pass opens the backward window's clock
+       gate, so the window takes a bank word that the original and the
+       mutant may hold differently.
+     - low
+     - None in the design. That word is replaced at the next backward row's
+       begin and first steps before any voxel uses it, so the harness now
+       follows each lane's window registers and checks the words that a
+       backward step uses, not every word the window takes.
+     - ``make lane-survivors``: the flush flag and the read request change
+       no result that the tile uses, proved. The step flag is undecided
+       after 600 s and stays a miss. ``make lane-survivors-case`` refutes a
+       lane that loses the read of r[b+1].

@@ -38,10 +38,18 @@ MUTANTS = {
         "harness": "sart_lane_observed",
         "reset_cycles": 16,
         "quiet_cycles": 16,
+        "seconds": 600,
     },
     "read_ahead_stuck": {
         "old": "      read_next     = begin_x1 | first_x1 | step_up | step_down;",
         "new": "      read_next     = 1'b1;",
+        "harness": "sart_lane_observed",
+        "reset_cycles": 16,
+        "quiet_cycles": 16,
+    },
+    "read_above_lost": {
+        "old": "      read_bin_next = (first_x1 | step_up) ? bin_above : bin;",
+        "new": "      read_bin_next = bin;",
         "harness": "sart_lane_observed",
         "reset_cycles": 16,
         "quiet_cycles": 16,
@@ -170,7 +178,7 @@ def main():
     # miter is proved by induction or property-directed reachability, or refuted by bounded search.
     proof = out / "proof.log"
     run(["yosys-abc", "-c", "read_aiger miter.aig; fold; strash; scorr; print_stats; "
-         f"dprove -r -m -j -F 2 -V 0 -A 8 -E 500 -T {PROOF_SECONDS}"], proof)
+         f"dprove -r -m -j -F 2 -V 0 -A 8 -E 500 -T {mutant.get('seconds', PROOF_SECONDS)}"], proof)
     result = proof.read_text()
     if "UNSATISFIABLE" in result or "Networks are equivalent" in result:
         print(f"lane_equivalence: {args.mutant} changes no lane output {'that the tile uses' if observed else 'and no enabled bank access'}")

@@ -252,10 +252,7 @@ module sart_lane_observed #(
                      && &gold_wmask[23:0] && &mutant_wmask[23:0] && gold_wdata[23:0] == mutant_wdata[23:0];
 
   // WORDS THAT A LANE TAKES
-  // The backward window takes the word under the four stage flags whenever its gate is open, which a
-  // reset also does, and a flush adds it inside the interval when the write registers load.
-  wire gold_window = (reset || backward_busy) && |gold_flags[3:0];
-  wire mutant_window = (reset || backward_busy) && |mutant_flags[3:0];
+  // A flush adds the word inside the interval when the write registers load, which a reset also does.
   wire gold_adds   = gold_flags[4] && (gold_flags[5] || reset) && !residual_write;
   wire mutant_adds = mutant_flags[4] && (mutant_flags[5] || reset) && !residual_write;
 
@@ -302,11 +299,55 @@ module sart_lane_observed #(
   always @(posedge clk)
     taken <= !reset && residual_read && gold_contains;
 
+  // BACKWARD WINDOW
+  // The window takes the word under the four stage flags whenever its gate is open, and a reset opens
+  // it too, with the flags of the cycle before. Each lane's r[b] and r[b+1] registers are followed
+  // here by whether they hold an apart word. An apart word is allowed in the window until a backward
+  // move uses it: every backward row opens with begin, which replaces r[b], then first, which replaces
+  // r[b+1], and only then does a voxel use the pair. So a word that a reset loads, or the r[b+1] left
+  // by the row before, is replaced before the tile adds any interpolated result.
+  reg  gold_lower_apart = 1'b0;
+  reg  gold_upper_apart = 1'b0;
+  reg  mutant_lower_apart = 1'b0;
+  reg  mutant_upper_apart = 1'b0;
+  wire gold_lower_next;
+  wire gold_upper_next;
+  wire mutant_lower_next;
+  wire mutant_upper_next;
+
+  assign gold_lower_next = (gold_flags[0] || gold_flags[3]) ? apart
+                           : gold_flags[2] ? gold_upper_apart : gold_lower_apart;
+  assign gold_upper_next = (gold_flags[1] || gold_flags[2]) ? apart
+                           : gold_flags[3] ? gold_lower_apart : gold_upper_apart;
+  assign mutant_lower_next = (mutant_flags[0] || mutant_flags[3]) ? apart
+                             : mutant_flags[2] ? mutant_upper_apart : mutant_lower_apart;
+  assign mutant_upper_next = (mutant_flags[1] || mutant_flags[2]) ? apart
+                             : mutant_flags[3] ? mutant_lower_apart : mutant_upper_apart;
+
+  always @(posedge clk) begin
+    if (reset || backward_busy) begin
+      gold_lower_apart   <= gold_lower_next;
+      gold_upper_apart   <= gold_upper_next;
+      mutant_lower_apart <= mutant_lower_next;
+      mutant_upper_apart <= mutant_upper_next;
+    end
+  end
+
+  // A move in the backward pass is where the lane forms r[b+1] - r[b] for a voxel
+  wire gold_moves   = !reset && backward_busy && |gold_flags[3:1];
+  wire mutant_moves = !reset && backward_busy && |mutant_flags[3:1];
+  wire gold_opens   = !reset && backward_busy && gold_flags[0];
+  wire mutant_opens = !reset && backward_busy && mutant_flags[0];
+
   always @(*) begin
     if (cycles >= 4'd4) begin
       assert (gold_contains == mutant_contains);
       assert (gold_interpolated == mutant_interpolated);
-      assert (!(apart && (taken || gold_window || mutant_window)));
+      assert (!(apart && taken));
+      assert (!(gold_moves && (gold_lower_next || gold_upper_next)));
+      assert (!(mutant_moves && (mutant_lower_next || mutant_upper_next)));
+      assert (!(gold_opens && gold_lower_next));
+      assert (!(mutant_opens && mutant_lower_next));
       assert (!(written && differs));
     end
   end
