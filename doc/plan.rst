@@ -469,8 +469,13 @@ built by script after it.
   inside the tree. A column's partners are the registers that its tiles
   exchange data with (found from the tiles' pins by fanin and fanout) and
   that no other column shares, such as its spine adders. Registers that
-  serve every column, the decoder's broadcast and the sequencer among them,
-  would otherwise pull every tap up to the root. The tap is the ungated
+  serve every column, the sequencer's command registers and the reset copy
+  among them, would otherwise pull every tap up to the root. The decoder
+  keeps one copy of its configuration and reciprocal repeaters for each
+  column, each behind a clock gate of its own and loaded in the same cycle,
+  so that a copy is placed beside its column and counts among its
+  partners. A reciprocal copy loads only for a beat addressed to one of
+  its column's two tiles. The tap is the ungated
   tree net that leaves the most clock path common to it and the partners,
   summed over the partners, among those early enough for the feed, the
   buffer and the tile's insertion to follow. The feed has a repeater every
@@ -547,7 +552,17 @@ does. It adds delay stages in front of a branch root that sits more than
 6 ps before its tree-stage target at SS (the west branch's mean at 25 ps
 before sign-off's mean, the east branch's latest register at 5 ps after
 it), while the branch stays within 20 ps after the mean at FF by the same
-measure. It never takes delay out. An ingest input has
+measure. It never takes delay out. The column sum registers' single
+buffer was sized against a register tree with three delay stages at its
+root (r18). With one repeater copy per column the tree of r19 needed one,
+the east column's adders came out 32 ps earlier against its tiles' port
+registers, and the routed top read setup -37.1 ps at SS from the tiles'
+sums into them, with 58.4 ps left on their own outputs. The ECO therefore
+measures each leaf of those adders on the routed SPEF and puts BUFx24
+stages (about 22 ps at SS and 15 ps at FF each, as measured there) in
+front of its buffer while a stage raises the smaller of the setup slack
+into the registers and the setup slack from them, and hold into their D
+pins stays at or above the 8 ps margin, at most four a leaf. An ingest input has
 tens of ps of setup at SS for up to 30 ps of missing hold at FF, and the
 resizer's hold buffer (11 ps at FF for 29 ps at SS) is too coarse for that
 window. The ECO therefore puts up to four BUFx2 in front of each short input

@@ -169,6 +169,94 @@ foreach side {west east} {
 utl::info FLW 958 "$aim_stages delay stages added in front of the port branch roots."
 report_state "After port buffers and branch aim"
 
+# SUM REGISTER SKEW
+# post_cts.tcl clocks the adders of a column whose tiles are fed from the clock pin net one stage
+# after their leaf (clkbuf_sums_delay*, FLW-0955). One stage was enough in r18, where the register
+# tree had three delay stages at its root. With one reciprocal and configuration repeater per column
+# in r19 the tree needed one stage, the adders of the east column came out 32 ps earlier against that
+# column's tile port registers (649.3 ps after the stage at SS, against 681.5 ps in r18, with the tile
+# pins at 373.3 ps and the tile's insertion of 264.9 ps in both runs), and the routed top read setup
+# -37.1 ps at SS from the tiles' sums into them. Their own outputs, into the east sums, had 58.4 ps.
+# Each leaf of those adders gets delay stages in front of its buffer while a stage raises the smaller
+# of two slacks, setup into the registers' D pins and setup from the registers, and leaves hold into
+# the D pins at or above the hold margin; a stage that does not is taken out again. Hold into the scan
+# inputs (11.4 ps at FF in r19, from the previous register of the chain with no logic between) is
+# left to the hold repair below.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc worst_path_slack {args} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# Setup into, setup from and hold into the D pins of the registers on a leaf, in ps
+proc leaf_slacks {leaf} {
+  set data {}
+  set clocks {}
+  foreach term [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[[$term getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set name [[$term getInst] getName]
+    lappend data [get_pins $name/D]
+    lappend clocks [get_pins $name/CLK]
+  }
+  if {![llength $data]} {
+    utl::error FLW 974 "Sum leaf [$leaf getName] clocks no register with a D pin."
+  }
+  return [list [worst_path_slack -to $data -path_delay max] [worst_path_slack -from $clocks -path_delay max] \
+    [worst_path_slack -to $data -path_delay min]]
+}
+
+set skew_stages 0
+set sum_leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_sums_delay* [$inst getName]]} {
+    dict set sum_leaves [$inst getName] $inst
+  }
+}
+foreach leaf_name [lsort -dictionary [dict keys $sum_leaves]] {
+  set leaf [dict get $sum_leaves $leaf_name]
+  lassign [leaf_slacks $leaf] first_in first_out first_hold
+  lassign [list $first_in $first_out $first_hold] setup_in setup_out hold_in
+  set stages 0
+  while {$stages < 4 && $setup_in < $setup_margin} {
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set name clkbuf_eco_[string range [$leaf getName] 7 end]_$stages
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    set stage [odb::dbInst_create $block $delay_master $name]
+    $input disconnect
+    [$stage findITerm A] connect $feed
+    [$stage findITerm Y] connect $net
+    $input connect $net
+    $stage setLocation {*}[$leaf getLocation]
+    $stage setPlacementStatus PLACED
+    lassign [leaf_slacks $leaf] new_in new_out new_hold
+    if {min($new_in, $new_out) <= min($setup_in, $setup_out) || $new_hold < $hold_margin} {
+      $input disconnect
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      $input connect $feed
+      utl::info FLW 975 [format "Stage %d on %s taken out: setup into %.1f ps, from %.1f ps, hold into %.1f ps with it." \
+        $stages [$leaf getName] $new_in $new_out $new_hold]
+      break
+    }
+    lassign [list $new_in $new_out $new_hold] setup_in setup_out hold_in
+    incr stages
+  }
+  incr skew_stages $stages
+  utl::info FLW 976 [format "Sum leaf %s: %d stages; setup into %.1f -> %.1f ps, from %.1f -> %.1f ps, hold into D %.1f -> %.1f ps." \
+    [$leaf getName] $stages $first_in $setup_in $first_out $setup_out $first_hold $hold_in]
+}
+utl::info FLW 977 "$skew_stages delay stages added in front of the sum register leaves."
+report_state "After sum register skew"
+
 # CELLS BEFORE REPAIR
 set block [ord::get_db_block]
 set before [dict create]
@@ -196,8 +284,6 @@ proc path_slack {pin delay} {
   return [get_property [lindex $ends 0] slack]
 }
 
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_steps {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set short_inputs {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $hold_margin] {
