@@ -347,6 +347,24 @@ lane-survivors-case:
 	@$(call expect_failure,$(PYTHON_EXE) scripts/lane_equivalence.py read_above_lost $(LANE_PROOF_DIR)/read_above_lost, \
 	  $(LANE_PROOF_DIR)/survivors_case.log,FAIL read_above_lost is not equivalent)
 
+# The tile mutants outside the lanes that survive the bench, each against the harness that runs two
+# copies of the tile control and the reciprocal store and compares what the rest of the tile takes from
+# them. The case loses the reads of reciprocal buffer 0, which the harness must refute.
+TILE_PROOF_DIR ?= $(CHECKS_DIR)/tile_equivalence
+TILE_SURVIVORS := busy_stuck active_reset_high buffer1_read_stuck
+
+.PHONY: tile-survivors tile-survivors-case
+
+tile-survivors:
+	mkdir -p $(TILE_PROOF_DIR)
+	@status=0; $(foreach mutant,$(TILE_SURVIVORS),$(PYTHON_EXE) scripts/tile_equivalence.py $(mutant) \
+	  $(TILE_PROOF_DIR)/$(mutant) || status=1;) exit $$status
+
+tile-survivors-case:
+	mkdir -p $(TILE_PROOF_DIR)
+	@$(call expect_failure,$(PYTHON_EXE) scripts/tile_equivalence.py buffer0_read_lost $(TILE_PROOF_DIR)/buffer0_read_lost, \
+	  $(TILE_PROOF_DIR)/survivors_case.log,FAIL buffer0_read_lost is not equivalent)
+
 # RESET SIMULATION
 # Four-state Icarus runs from an all-unknown start, with each reset held for the minimum that the
 # interface note gives: both resets and each alone at the top, and the tile's RTL. The cases hold
@@ -388,7 +406,7 @@ check-withdrawn-gds-case:
 # parasitics from its sign-off, so they come last. SIGNOFF_FLAGS=--record records the figures.
 SIGNOFF_TILE_CHECKS := scan-shift-tile scan-shift-case reset-sim reset-sim-case check-withdrawn-case \
 	check-withdrawn-gds-case check-floorplan-tile lane-equivalence lane-equivalence-case lane-survivors \
-	lane-survivors-case
+	lane-survivors-case tile-survivors tile-survivors-case
 SIGNOFF_TOP_CHECKS := scan-shift-top slvt-share slvt-share-case check-withdrawn check-withdrawn-gds \
 	check-floorplan-top floorplan-figures-case
 SIGNOFF_TIMING_CHECKS := flat-timing flat-timing-case boundary-correlation boundary-correlation-case

@@ -341,3 +341,22 @@ design file.
        no result that the tile uses, proved. The step flag is undecided
        after 600 s and stays a miss. ``make lane-survivors-case`` refutes a
        lane that loses the read of r[b+1].
+   * - 38
+     - Three tile mutants outside the lanes survive every bench run at the
+       top: the busy term of the stage tokens stuck at 1, which keeps the
+       token clock gate and the busy enables of the lanes and the voxel
+       pipeline open, reciprocal buffer 1 read in every cycle, and the
+       reset value of the active reciprocal buffer inverted. None shows at
+       a port, and sign-off's own proof does not finish on the tile.
+     - low
+     - None in the design. The voxel pipeline takes a reciprocal word only
+       at stage 6 of a backward voxel, after a read of the active buffer in
+       the same pass, and every backward command sets the active buffer
+       before that read. The buffer in use is never written.
+     - ``make tile-survivors``: the buffer read and the active buffer reset
+       change no result that the tile uses, proved under the rule that the
+       buffer in use is not written during its pass. The busy term is
+       proved at the control and the reciprocal store and is undecided
+       after 240 s in the voxel pipeline and in the lanes, so it stays a
+       miss. ``make tile-survivors-case`` refutes a store that loses the
+       reads of buffer 0.

@@ -54,6 +54,17 @@ MUTANTS = {
         "reset_cycles": 16,
         "quiet_cycles": 16,
     },
+    # The tile control's busy enable stuck at 1 makes forward_busy equal to forward and backward_busy
+    # its inverse, so every lane sees this edit.
+    "busy_open": {
+        "edits": [("    .enable    (forward_busy | backward_busy),", "    .enable    (1'b1),"),
+                  ("    .enable    (forward_busy),", "    .enable    (forward),"),
+                  ("    .enable    (backward_busy),", "    .enable    (!forward),")],
+        "harness": "sart_lane_observed",
+        "reset_cycles": 16,
+        "quiet_cycles": 16,
+        "voxel_pipe": 1,
+    },
     "write_gate_shut": {
         "old": "    .enable    (write_load),",
         "new": "    .enable    (1'b0),",
@@ -65,21 +76,23 @@ MUTANTS = {
 
 
 def mutate(text, mutant):
-    if text.count(mutant["old"]) != 1:
-        sys.exit("lane_equivalence: the edit does not match the lane exactly once")
-    return text.replace(mutant["old"], mutant["new"]).replace("module sart_lane\n", "module sart_lane_mutant\n", 1)
+    for old, new in mutant.get("edits", [(mutant.get("old"), mutant.get("new"))]):
+        if text.count(old) != 1:
+            sys.exit("lane_equivalence: the edit does not match the lane exactly once")
+        text = text.replace(old, new)
+    return text.replace("module sart_lane\n", "module sart_lane_mutant\n", 1)
 
 
 # The kit's gate latches its enable while the clock is low. Every enable of the lane comes from registers
 # or pins that change only after the rising edge, so a register behind a gate is a register with that
 # enable. The proof then runs on one clock, with the gate's reset and scan inputs kept in the enable.
 def gates_to_enables(text):
-    for name, body in re.findall(r"sart_clock_gate\s+(\w+)\s*\((.*?)\n  \);", text, re.S):
+    for indent, name, body in re.findall(r"\n( +)sart_clock_gate\s+(\w+)\s*\((.*?)\n\1\);", text, re.S):
         pins = {pin: value.strip() for pin, value in re.findall(r"\.(\w+)\s*\((.*)\)", body)}
         clock = pins["gated_clk"]
         enable = f"({pins['enable']}) | ({pins['reset']}) | ({pins['scan_en']})"
-        text = re.sub(rf"\n  sart_clock_gate\s+{name}\s*\(.*?\n  \);", f"\n  wire {clock}_open = {enable};", text,
-                      count=1, flags=re.S)
+        text = re.sub(rf"\n{indent}sart_clock_gate\s+{name}\s*\(.*?\n{indent}\);",
+                      f"\n{indent}wire {clock}_open = {enable};", text, count=1, flags=re.S)
         text = text.replace(f"always_ff @(posedge {clock}) begin", f"always_ff @(posedge clk) if ({clock}_open) begin")
         if f"posedge {clock}" in text:
             sys.exit(f"lane_equivalence: a register on {clock} was not converted")
@@ -135,6 +148,7 @@ def main():
     if observed:
         lines.append("expose " + " ".join(f"{module}/w:{flag}" for module in ["sart_lane", "sart_lane_mutant"]
                                           for flag in STAGE_FLAGS))
+        lines.append("expose sart_tile_control/w:stage_voxel")
     for module in ["sart_lane", "sart_lane_mutant"]:
         lines.append(f"cd {module}")
         for pin in BANK_PINS:
@@ -150,7 +164,7 @@ def main():
         "read -formal lanes.v",
         f"read -formal {ROOT / 'tb' / (mutant['harness'] + '.sv')}",
         f"chparam -set RESET_CYCLES {mutant['reset_cycles']} -set QUIET_CYCLES {mutant['quiet_cycles']} "
-        f"{mutant['harness']}",
+        + (f"-set VOXEL_PIPE {mutant.get('voxel_pipe', 0)} " if observed else "") + mutant["harness"],
         f"prep -top {mutant['harness']}",
         "setundef -zero -init",
         "async2sync",

@@ -1,7 +1,8 @@
 // Formal harness that holds a mutated view lane against the original where the tile uses its results, with the tile control and a ray-bank model.
 module sart_lane_observed #(
   parameter int RESET_CYCLES = 1,                      // shortest reset the environment gives
-  parameter int QUIET_CYCLES = 0                       // cycles without pass control after a reset
+  parameter int QUIET_CYCLES = 0,                      // cycles without pass control after a reset
+  parameter bit VOXEL_PIPE   = 0                       // voxel and voxel_late as the voxel pipeline drives them
 ) (
   input  wire        clk,
   input  wire        reset,
@@ -66,6 +67,7 @@ module sart_lane_observed #(
   wire token_first;
   wire token_edge;
   wire token_last_row;
+  wire [11:1] stage_voxel;
 
   sart_tile_control control (
     .clk             (clk),
@@ -98,8 +100,32 @@ module sart_lane_observed #(
     .image_address   (),
     .recip_read      (),
     .recip_address   (),
-    .active_buffer   ()
+    .active_buffer   (),
+    .stage_voxel     (stage_voxel)
   );
+
+  // VOXEL FEED
+  // The voxel pipeline drives voxel to zero outside extract_voxel, which is stage 3 of a forward voxel,
+  // and voxel_late is voxel three forward cycles later, which the voxel pipeline proof holds equal in
+  // both tiles.
+  reg [15:0] voxel_early = 16'd0;
+  reg [15:0] voxel_middle = 16'd0;
+  reg [15:0] voxel_held = 16'd0;
+
+  always @(posedge clk) begin
+    if (reset || forward_busy) begin
+      voxel_early  <= voxel;
+      voxel_middle <= voxel_early;
+      voxel_held   <= voxel_middle;
+    end
+  end
+
+  always @(*) begin
+    if (VOXEL_PIPE && !(forward && stage_voxel[3]))
+      assume (voxel == 16'd0);
+    if (VOXEL_PIPE && cycles >= 4'd4)
+      assume (voxel_late == voxel_held);
+  end
 
   // PHASES
   // Plan, section Subset schedule: every phase has a fixed length that the pass it starts fits in, so a
