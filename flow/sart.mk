@@ -81,8 +81,6 @@ ECO_MARGIN := 8
 # 264 ps at that ratio.
 ECO_SLEW_MARGIN := 35
 
-top-eco: $(TOP_ECO2)/6_final.gds
-
 $(ECO_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = margin $(ECO_MARGIN) slew $(ECO_SLEW_MARGIN)
 $(ECO_STAMPS)_6_1_fill.sha256: $(TOP_STAMPS)_6_final.sha256 flow/eco.tcl flow/eco_net_names.tcl constraints/sart.func.sdc
 
@@ -142,6 +140,8 @@ $(ECO2_STAMPS)_6_final_gds.sha256: $(ECO2_STAMPS)_6_final.sha256 $(TILE_VIEWS)/6
 
 $(TOP_ECO2)/6_final.gds: $(ECO2_STAMPS)_6_final_gds.sha256 | $(TOP_ECO2)/6_final.odb
 	$(top_eco2_orfs) do-gds
+
+top-eco: $(TOP_ECO2)/6_final.gds
 
 clean-top:
 	rm -rf $(BUILD_DIR)/sart
