@@ -61,15 +61,8 @@ check_placement -verbose
 # REROUTE OF THE TOUCHED NETS
 # Every net on a new, resized or moved cell loses its wire and is routed again from the incremental
 # global route's guides. The other wires stay, and the detailed router keeps them.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
+proc touch_nets {inst} {
+  upvar #0 touched touched
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -77,13 +70,73 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+set touched [dict create]
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed_cells $inst
+    touch_nets $inst
+  }
+}
+set own_nets [dict size $touched]
+
+# NEIGHBOURS
+# With only those wires gone, the first trial on r19 stopped after eight minutes of detailed routing
+# with DRT-1231 on a scan enable pin of an untouched register beside the new cells: its kept wire no
+# longer met the pin access of the changed row. The signal nets of every standard cell within 2 um of
+# a changed cell are routed again too. Clock nets keep their wires unless a cell on them changed,
+# since a rerouted clock leaf moves its registers' arrival.
+set micron [$block getDbUnitsPerMicron]
+set halo [expr {2 * $micron}]
+set bin [expr {20 * $micron}]
+set bloated [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+    [expr {[$box yMax] + $halo}]]
+  lassign $area x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bloated $bx,$by $area
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+  if {![dict exists $bloated $key]} {
+    continue
+  }
+  foreach area [dict get $bloated $key] {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set touched [$net getName] $net
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 979 "$changed cells new, resized or moved; [dict size $touched] nets routed again."
+utl::info FLW 979 [format "%d cells new, resized or moved, %d cells beside them; %d nets routed again, %d of them on the changed cells." \
+  [llength $changed_cells] $neighbours [dict size $touched] $own_nets]
 global_route -end_incremental
 set unguided 0
 dict for {name net} $touched {
@@ -94,7 +147,40 @@ dict for {name net} $touched {
 if {$unguided > 0} {
   utl::error FLW 990 "$unguided touched nets have no route guide after the incremental global route."
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+
+# A pin left without an access point stops the router, and the error that it raises does not name the
+# pin. The router's output therefore goes to a file of its own, which is copied into this log after
+# each attempt. The nets of the named cell lose their wires, and the route starts again, at most three
+# times.
+set route_log $::env(LOG_DIR)/6_0_eco_route.log
+for {set attempt 0} {1} {incr attempt} {
+  utl::redirectFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1} message]
+  utl::redirectFileEnd
+  set channel [open $route_log]
+  set route_text [read $channel]
+  close $channel
+  puts -nonewline $route_text
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/\w+ does not have access point} $route_text -> cell_name]} {
+    error $message
+  }
+  set cell [$block findInst $cell_name]
+  if {$cell eq "NULL"} {
+    error $message
+  }
+  set touched [dict create]
+  touch_nets $cell
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::warn FLW 991 "Detailed route stopped on $cell_name without pin access; its [dict size $touched] nets routed again."
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
