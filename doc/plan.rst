@@ -572,19 +572,7 @@ remaining hold with the same margins, every signal net is routed globally
 again (so that the nets made before the incremental global route get guides
 too) and in detail. Last, nets left with a port's name by the scan output
 gates and the port buffers are renamed, since ``write_verilog`` would short
-them to the port.
-
-A second ECO round (``flow/eco_round2.tcl``) starts from the first round's
-result and reads its extracted SPEF, so that it repairs on what sign-off
-reads. The first round repairs on global-route parasitics and then routes
-every net again, and on r19 sign-off read setup -12.2 ps, hold -11.6 ps and
-10 slew pins after it, where the first round's session had left setup at
-+8.1 ps and no slew miss. The second round's session read the same routed
-database at -12.2 ps setup, -12.2 ps hold and 10 slew pins, within 0.6 ps of
-sign-off. It repairs slew with a 10 % margin (the parasitics are extracted,
-and only the nets it routes again can move), then setup and hold with the
-8 ps margins, and routes again only the nets on the cells that it added,
-resized or moved. The branch aim takes each branch by the same measure as the tree stage,
+them to the port. The branch aim takes each branch by the same measure as the tree stage,
 the west one by its mean and the east one by its latest register, because
 sign-off holds every port register to 5 % of the period and in r17 the east
 branch's latest registers were 50 ps late where its mean was 23 ps late.
