@@ -262,10 +262,15 @@ design file.
        ``cfg``, ``recip``) are not among any column's partners and get no
        common path beyond the tap.
      - medium
-     - Open. A repeater stage of its own for each column, at the same
-       cycle, would make them partners without changing the round trip.
-       This is an RTL change and was not made.
-     - sign-off setup at SS and flat timing (run r17)
+     - The decoder keeps one copy of its configuration and reciprocal
+       repeaters for each column, loaded in the same cycle, so the round
+       trip is unchanged and each copy counts among its column's partners.
+       ``res_data`` still serves every column. The copies' inputs now
+       cross the spine instead, and three of those nets were over the slew
+       limit after the ECO.
+     - sign-off setup at SS (run r19: the reciprocal broadcast no longer
+       among the worst paths; r18: -14.2 ps) and slew (run r19: 10 pins,
+       worst 371.3 ps at a copy's input)
    * - 30
      - The west port group is aimed 25 ps ahead of the mean with delay
        stages, which give back only about 11 ps at FF for the 25 ps they

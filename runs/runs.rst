@@ -260,3 +260,33 @@ on its typical-only Liberty and is an estimate.
      - 0
      - 0
      - 209,467 um2 die; port skew within the limit; 2 slew pins; SIGNOFF FAIL in the run on a stale pending row, SIGNOFF OPEN (28 passed) with the list renewed
+   * - r19
+     - tile
+     - r18's layout (equal stage stamps), sign-off at 494ef7d
+     - sign-off with ``--record`` beside the top's ECO
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 ps at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS (28 passed), the same figures as r18
+   * - r19
+     - top, first ECO round
+     - 9e8ca16 RTL and flow to route, ECO of cdcf682, tile views of r18, 8 threads
+     - synthesis to GDS, ECO with the sum register skew, sign-off of ad84e0a, flat timing
+     - -12.2 (sign-off)
+     - -13.3 (sign-off)
+     - -11.6 ps at FF, 3 endpoints (sign-off)
+     - 0
+     - 0
+     - 10 slew pins; the release's reciprocal miss gone; SIGNOFF FAIL in the first sign-off (stale pending list and record), SIGNOFF OPEN (27 passed) with both renewed
+   * - r19
+     - top, second ECO round
+     - the first round's result, ECO round of 494ef7d
+     - repair on extracted parasitics, reroute of the touched nets
+     - +8.3 (ECO session)
+     - 
+     - +3.5 ps (ECO session)
+     - 
+     - 3,976 (router)
+     - not signed off; the round was taken out of the flow at ad84e0a

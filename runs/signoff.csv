@@ -1,19 +1,19 @@
 name,figure,value
 sart,bench_image_latency_cycles,18284
 sart,bench_subset_cycles,9008
-sart,cell_area_um2,6159.7
+sart,cell_area_um2,6338.74
 sart,core_area_um2,203245
 sart,die_area_um2,209467
 sart,excepted_endpoints,353
 sart,exceptions,17
-sart,hold_slack_ns,0.000257
+sart,hold_slack_ns,-0.011604
 sart,max_delays_ns,10.909
 sart,period_ns,0.909
-sart,power_mw,869.498
-sart,setup_slack_ns,-0.014238
-sart,synth_cells,29697
-sart,timed_endpoints,31616
-sart,wire_length_um,509590
+sart,power_mw,869.12
+sart,setup_slack_ns,-0.012166
+sart,synth_cells,30712
+sart,timed_endpoints,33704
+sart,wire_length_um,509867
 sart_tile,bench_image_latency_cycles,18284
 sart_tile,bench_subset_cycles,9008
 sart_tile,cell_area_um2,4408.29
@@ -23,7 +23,7 @@ sart_tile,excepted_endpoints,0
 sart_tile,exceptions,5
 sart_tile,hold_slack_ns,0.006444
 sart_tile,period_ns,0.909
-sart_tile,power_mw,107.868
+sart_tile,power_mw,107.799
 sart_tile,setup_slack_ns,0.02002
 sart_tile,synth_cells,26145
 sart_tile,timed_endpoints,18491

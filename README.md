@@ -25,6 +25,16 @@ which nothing failed any more. A second full run on the same layout with the
 list renewed gave SIGNOFF OPEN (28 passed; open: slack, electrical). Every
 miss stands in `signoff/pending` with its figure and cause.
 
+Since the release, main carries one RTL change with its reason from r18's
+sign-off: the decoder keeps one copy of its configuration and reciprocal
+repeaters for each tile column. Run r19 built the top again with it (the
+tile is r18's layout, with equal stage stamps) and its ECO now aims the
+east column's sum registers with delay stages. The release's setup miss is
+gone, and sign-off on r19's top reads new, equally small misses that came
+with the ECO's reroute: setup -12.2 ps at SS, hold -11.6 ps at FF and 10
+slew pins (SIGNOFF OPEN: 27 passed; open: slack, electrical). r19 was not run from an empty build folder,
+so release 1.0 stays r18's layout.
+
 The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
 a report, a review or a failing test.
 
@@ -148,9 +158,12 @@ a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
 (the tile views against flat timing at the tile boundary) and
 `handoff-compare` (the top's slow views against the top's sign-off at its
 ports). `lane-survivors` holds the three lane mutants that survive the
-bench against the lane with the tile control. Run r18: flat timing and the boundary correlation fail, `lane-survivors`
-fails (it was not part of the run), and every other own check passes, the
-view comparison included.
+bench against the lane with the tile control, and `tile-survivors` the
+tile's three other survivors against two copies of the tile control and
+reciprocal store (each with a `-case` target). Run r18: flat timing and the
+boundary correlation fail, and every other own check that it ran passes,
+the view comparison included. `lane-survivors` and `tile-survivors` fail,
+each on one mutant that its proof leaves undecided (run r19).
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
 bug in the design's own hazards, and requires the bench or
@@ -158,31 +171,35 @@ bug in the design's own hazards, and requires the bench or
 
 ## Open items
 
-- Top setup at SS: -14.2 ps on one endpoint, `u_decoder.recip_data[105]`
-  into `u_tile[3]/recip_data[105]` (run r18). The decoder's broadcast
-  registers serve every tile column, so they are nobody's partners in the
-  tile taps and share only the clock pin buffer with the east column's feed
-  (design review, case 29). A repeater stage for each column at the same
-  cycle would fix it and is an RTL change that was not made.
-- Two pins over the slew limit at SS, `place10310/A` (324.5 ps) and
-  `place11280/A` (323.1 ps) against 320 ps, on long wires after the ECO's
-  reroute (run r18). A second ECO round on sign-off's parasitics that
-  reroutes only the nets it touches was not written.
-- The ECO routes every signal net again, clock nets included. On r17's
-  databases that moved the east port branch 18.5 ps later, and in r18 it
-  moved it 10.5 ps earlier than the ECO's session read it. Keeping the clock
-  wires was tried and stopped before the trial finished (run record r18).
-- Flat timing across both levels (`make flat-timing`): func setup -15.6 ps at SS on 4 endpoints
-  (the broadcast register of the top's setup miss into `u_tile[3]` and three
-  east-column sums into the spine, which sign-off through the tile views
-  reads at +0.8 ps); hold and shift pass (run r18, with the port budgets
-  counted from the register that the top's sign-off names). The run's own
-  flat timing, at ff2e6b5, still counted the budgets from a mean over every
-  register of both levels and also missed at 22 ingest inputs by up to
-  4.7 ps.
+- Top setup and hold on main (run r19). The per-column repeater copies
+  removed the release's setup miss: the reciprocal broadcast is no longer
+  among the worst paths (design review, case 29). After the ECO, sign-off
+  reads setup -12.2 ps at SS from the image reset register into the clock
+  gate enable of `u_image_out.g_data[0]` and -1.2 ps into
+  `u_spine_sum.east_sum[102]`, and hold -11.6 ps at FF on 3 endpoints
+  (`u_decoder.recip_valid_q[5]` into `recip_valid[5]`). The ECO's own session
+  had left setup at +8.1 ps: all three came with its reroute of every net.
+- Slew on main (run r19): 10 pins over the limit at SS, worst 371.3 ps
+  against 320 ps at the input of the east column's reciprocal copy
+  `u_decoder.g_column[3].recip_data_r[18]`, whose net crosses the spine,
+  and 90.1 ps against the tile view's 80 ps at `u_tile[7]/res_group[1]`.
+- The ECO routes every signal net again, clock nets included, after it
+  repairs on global-route parasitics, so it never sees its own routed
+  result. A second round that repairs on the first round's extracted
+  parasitics read the r19 top exactly as sign-off did (setup and slew equal,
+  hold 0.6 ps off), but routing only the touched nets and their neighbours
+  left 3,976 route violations against kept wires, so it was taken out of
+  the flow again (run record r19). A second round that reroutes every
+  signal net but the clock nets was not tried.
+- Flat timing across both levels (`make flat-timing`, run r19): func setup
+  -12.2 ps at SS on 6 endpoints (the clock gate enable above, four
+  east-column sums into the spine from -9.4 to -0.4 ps, which sign-off
+  through the tile views reads above 0, and `east_sum[102]`), func hold
+  -11.6 ps at FF on the top-internal path above, shift passes. At the
+  release (run r18) it read -15.6 ps at SS on 4 endpoints.
 - The tile views still read better than flat timing at the tile boundary
-  (`make boundary-correlation`): up to 13.4 ps in setup at SS and 8.5 ps
-  in hold at FF, where 2 ps is allowed (run r18). The causes are one scalar
+  (`make boundary-correlation`): up to 15.3 ps in setup at SS and 8.1 ps
+  in hold at FF, where 2 ps is allowed (run r19; r18: 13.4 and 8.5 ps). The causes are one scalar
   check per input taken at an ideal transition, the ideal clock edge at the
   tile's clock pin (the top gives 46 to 56 ps), and one clock-to-output arc
   that holds the latest path. The tile closes with the clock pin driven by
@@ -198,17 +215,18 @@ bug in the design's own hazards, and requires the bench or
   reaches inside the design, and the mutant runs simulate a flattened copy,
   so such a check could not count. At the top, the write clock gate of
   `u_tile[5].u_lane[3]` held open is proved equivalent (design review,
-  case 25). The other two top survivors and the tile's read-ahead survivor
-  are lane mutants: `make lane-survivors`, which runs the lane under the
-  tile control with a ray-bank model, refutes `flush_reset_high` and
-  `read_ahead_stuck` (a reset during a pass loads a differing bank word into
-  the backward window) and leaves `step_reset_high` undecided after 240 s.
-  They are therefore not shown equivalent, and the tile most likely never
-  uses the differing word, which only a proof at the tile's outputs would
-  settle. The tile's other three survivors (`busy` through `|stage_valid`
-  stuck at 1, reciprocal buffer 1 reading in every cycle, the reset value
-  of the active buffer) change only gate enables and reads whose data the
-  pipeline overwrites before use, by reading of the RTL, and have no proof.
+  case 25). The lane mutants are held by `make lane-survivors`, which runs
+  the lane under the tile control with a ray-bank model and compares the
+  window words that a backward step uses: `flush_reset_high` and
+  `read_ahead_stuck` are proved to change no lane output that the tile
+  uses, and `step_reset_high` is undecided after 600 s (design review,
+  case 37). The tile's other three are held by `make tile-survivors`:
+  the reset value of the active buffer and the idle reads of reciprocal
+  buffer 1 are proved to change no result that the tile uses, under the
+  rule that the buffer in use is not written during its pass, and the busy
+  term stuck at 1 is proved at the control and the reciprocal store but
+  undecided after 240 s in the voxel pipeline and the lanes (design review,
+  case 38). The two undecided mutants stay misses.
 - The ray-bank flush spacing that replaces the plan's bypass rests on a
   search of geometries and on the bench's assertion, not on a proof (plan,
   section Subset schedule). No bench run brings two flushes of one entry
