@@ -72,7 +72,6 @@ $(TOP)/6_final.gds: $(TOP_STAMPS)_6_final_gds.sha256 | $(TOP)/6_final.odb
 # view, whose new nets carry global-route estimates.
 ECO_VARIANT ?= eco
 TOP_ECO := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO_VARIANT)
-TOP_FINAL := $(TOP_ECO)
 top_eco_orfs = $(top_orfs) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_STAMPS := $(STAMPS)/sart_$(ECO_VARIANT)
 ECO_MARGIN := 8
@@ -81,8 +80,6 @@ ECO_MARGIN := 8
 # long spine nets after the reroute, so those nets were read at least 27 % short: 35 % leaves them
 # 264 ps at that ratio.
 ECO_SLEW_MARGIN := 35
-
-top-eco: $(TOP_ECO)/6_final.gds
 
 $(ECO_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = margin $(ECO_MARGIN) slew $(ECO_SLEW_MARGIN)
 $(ECO_STAMPS)_6_1_fill.sha256: $(TOP_STAMPS)_6_final.sha256 flow/eco.tcl flow/eco_net_names.tcl constraints/sart.func.sdc
@@ -107,6 +104,47 @@ $(ECO_STAMPS)_6_final_gds.sha256: $(ECO_STAMPS)_6_final.sha256 $(TILE_VIEWS)/6_f
 
 $(TOP_ECO)/6_final.gds: $(ECO_STAMPS)_6_final_gds.sha256 | $(TOP_ECO)/6_final.odb
 	$(top_eco_orfs) do-gds
+
+# ECO, SECOND ROUND
+# The first round's result is repaired again on its own extracted parasitics (flow/eco_round2.tcl),
+# with the tiles' clock-to-output arcs derated for the boundary correlation's difference, and every
+# net is routed again in detail on the guides that the database keeps. Sign-off reads this variant.
+# Its slew margin is 10 %: the parasitics are extracted. Its setup margin is 10 ps, against 8 ps in
+# the first round, for the detailed route that follows it; hold keeps 8 ps.
+ECO2_VARIANT ?= eco2
+TOP_ECO2 := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO2_VARIANT)
+TOP_FINAL := $(TOP_ECO2)
+top_eco2_orfs = $(top_orfs) FLOW_VARIANT=$(ECO2_VARIANT)
+ECO2_STAMPS := $(STAMPS)/sart_$(ECO2_VARIANT)
+ECO2_SETUP_MARGIN := 10
+ECO2_SLEW_MARGIN := 10
+
+$(ECO2_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = setup $(ECO2_SETUP_MARGIN) hold $(ECO_MARGIN) slew $(ECO2_SLEW_MARGIN)
+$(ECO2_STAMPS)_6_1_fill.sha256: $(ECO_STAMPS)_6_final_gds.sha256 flow/eco_round2.tcl flow/eco.tcl \
+	flow/eco_net_names.tcl constraints/sart.func.sdc
+
+$(TOP_ECO2)/6_1_fill.odb: $(ECO2_STAMPS)_6_1_fill.sha256 | $(TOP_ECO)/6_final.gds
+	mkdir -p $(TOP_ECO2)
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO2)/6_0_routed.odb
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_0_routed.sdc
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/5_route.sdc
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
+	$(top_eco2_orfs) RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF=$(TOP_ECO)/6_final.spef ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) run
+	test -f $@
+
+$(ECO2_STAMPS)_6_final.sha256: $(ECO2_STAMPS)_6_1_fill.sha256
+
+$(TOP_ECO2)/6_final.odb: $(ECO2_STAMPS)_6_final.sha256 | $(TOP_ECO2)/6_1_fill.odb
+	$(top_eco2_orfs) do-6_final.sdc do-6_report
+
+$(ECO2_STAMPS)_6_final_gds.sha256: $(ECO2_STAMPS)_6_final.sha256 $(TILE_VIEWS)/6_final.gds
+
+$(TOP_ECO2)/6_final.gds: $(ECO2_STAMPS)_6_final_gds.sha256 | $(TOP_ECO2)/6_final.odb
+	$(top_eco2_orfs) do-gds
+
+top-eco: $(TOP_ECO2)/6_final.gds
 
 clean-top:
 	rm -rf $(BUILD_DIR)/sart

@@ -2,10 +2,10 @@ include = ["signoff/sart.limits.toml", "signoff/sart.power.toml"]
 design = "designs/sart.json"
 patience = 4
 
-# The routed top after its timing ECO is signed off. The routed database before it is variant base
-# (signoff run signoff/sart.toml -D variant=base).
+# The routed top after the second round of its timing ECO is signed off. The databases before it are
+# variants eco and base (signoff run signoff/sart.toml -D variant=eco).
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/sart/results/asap7/sart/base/1_2_yosys.v"
