@@ -151,6 +151,19 @@ with sign-off's late derate, which the tile's views write beside each model
 (``sart_tile_<corner>.insertion``). The top aims each tile's clock pin at
 it.
 
+The tile's views are written for a clock-pin transition of 56.0 ps at SS,
+46.0 ps at TT and 36.5 ps at FF, the slowest and fastest edges that r19's
+routed top gave its eight tile clock pins (45.7 to 56.0 ps at SS, 36.5 to
+49.0 ps at FF), so that each view is pessimistic for the check that its
+corner decides. A top that uses the views keeps every tile clock pin at or
+below 56.0 ps at SS and at or above 36.5 ps at FF. The views time each
+input's setup check at the 80 ps transition limit and its hold check at an
+ideal edge, and the fast view's clock-to-output arcs follow the earliest
+path to each output. Written so from r19's tile, they read every one of the
+40 worst boundary paths each way within 1.1 ps (setup at SS) and 1.5 ps
+(hold at FF) of flat timing on r19's routed top, where r18's views read up
+to 15.3 and 8.1 ps better (``make boundary-correlation``, run r20).
+
 Port budgets
 ------------
 

@@ -577,6 +577,28 @@ the west one by its mean and the east one by its latest register, because
 sign-off holds every port register to 5 % of the period and in r17 the east
 branch's latest registers were 50 ps late where its mean was 23 ps late.
 
+A second ECO round (``flow/eco_round2.tcl``) starts from the first round's
+result and reads its extracted SPEF, so that it repairs on what sign-off
+reads. The first round repairs on global-route parasitics and then routes
+every net again on a new global route, and on r19 sign-off read setup
+-12.2 ps, hold -11.6 ps and 10 slew pins after it, where the first round's
+session had left setup at +8.1 ps and no slew miss. The second round's
+session read the same routed database at -12.2 ps setup, -12.2 ps hold and
+10 slew pins, within 0.6 ps of sign-off. It repairs slew with a 10 % margin
+(the parasitics are extracted), setup with a 10 ps margin and hold with
+8 ps. For that repair the tiles' late cell derate is raised from 1.05 to
+1.09: r19's boundary correlation read the tile model's clock-to-output arcs
+9.6 to 13.3 ps shorter than flat timing at SS on arcs of about 389 ps, and
+1.09 adds about 15 ps there, so the top's side of a tile-to-top path keeps
+that difference as well as the margin. A tile input that the resizer leaves
+above the model's 80 ps limit less the margin gets its driver raised a size
+at a time. Only new and resized cells are legalized, and every net, clock
+nets included, is routed again in detail on the guides that the database
+keeps from the first round's global route; only the nets that the repair
+made or changed get new guides. Rerouting only the touched nets and their
+neighbours instead left 3,976 route violations between new and kept wires
+on r19.
+
 A clock gate is never enabled straight from a tile pin. Its own branch
 clocks it ahead of the registers, so such an enable loses that much of the
 port budget (149 ps on the reciprocal strobe in the first tree). The tile's

@@ -49,7 +49,7 @@ report_state "Routed after the first round"
 # the repair only.
 set tile_cells [get_cells -filter "ref_name == sart_tile" *]
 if {[llength $tile_cells] != 8} {
-  utl::error FLW 983 "[llength $tile_cells] sart_tile instances found, 8 expected."
+  utl::error FLW 992 "[llength $tile_cells] sart_tile instances found, 8 expected."
 }
 set tile_late_derate 1.09
 set_timing_derate -late -cell_delay $tile_late_derate $tile_cells
@@ -121,13 +121,13 @@ foreach pin [get_pins -of_objects $tile_cells -filter "direction == input"] {
       break
     }
   }
-  utl::info FLW 984 [format "Tile input %s: driver %s from %s to %s, %.1f ps." [get_full_name $pin] \
+  utl::info FLW 993 [format "Tile input %s: driver %s from %s to %s, %.1f ps." [get_full_name $pin] \
     [get_full_name $cell] $master [get_property $cell ref_name] [get_property $pin slew_max]]
   if {[get_property $pin slew_max] > $tile_input_target} {
     lappend left_slow [get_full_name $pin]
   }
 }
-utl::info FLW 985 "$raised_drivers size steps on the drivers of tile inputs; [llength $left_slow] inputs still above [format %.0f $tile_input_target] ps: $left_slow"
+utl::info FLW 994 "$raised_drivers size steps on the drivers of tile inputs; [llength $left_slow] inputs still above [format %.0f $tile_input_target] ps: $left_slow"
 
 set_timing_derate -late -cell_delay 1.05 $tile_cells
 report_state "After tile input slew, SDC derates"
