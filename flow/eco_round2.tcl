@@ -7,34 +7,10 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 # -12.2 ps at SS (the image reset into a clock gate enable), hold -11.6 ps at FF (recip_valid into its
 # copy, whose capture leaf moved with the reroute) and 10 pins over the slew limit (the long nets into
 # the east column's reciprocal copies and two tile inputs), where the first round's session had left
-# setup at +8.1 ps and no slew miss. This round repairs on the first round's extracted parasitics, on
-# which its session read r19's database within 0.6 ps of sign-off.
-read_spef $::env(ECO_SPEF)
-set ::clock_tree_built 1
-
-# The port budgets count from the same reference registers as in the first round: its procedure is
-# taken from flow/eco.tcl, so that both rounds read the ports alike.
-set first_round [read [open [file join [file dirname [info script]] eco.tcl]]]
-if {![regexp {\nproc eco_reference \{clock\} \{\n.*?\n\}\n} $first_round reference_proc]} {
-  utl::error FLW 978 "flow/eco.tcl has no procedure eco_reference."
-}
-eval $reference_proc
-set sdc_text [read [open $::env(SART_SDC)]]
-if {[regsub -all {\[at_mean_arrival (\w+)\]} $sdc_text {[eco_reference \1]} sdc_text] == 0} {
-  utl::error FLW 967 "$::env(SART_SDC) takes no reference register from at_mean_arrival."
-}
-set eco_sdc $::env(RESULTS_DIR)/6_0_eco_constraints.sdc
-set channel [open $eco_sdc w]
-puts -nonewline $channel $sdc_text
-close $channel
-source $eco_sdc
-set_propagated_clock [all_clocks]
-
-proc report_state {label} {
-  utl::info FLW 960 [format "%s: setup %.1f ps, hold %.1f ps, %d slew, %d capacitance violations." $label \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
+# setup at +8.1 ps and no slew miss. This round repairs on the first round's extracted parasitics
+# (ECO_SPEF), on which its session read r19's database within 0.6 ps of sign-off.
+# The parasitics, the port budgets' reference registers and the state report are the first round's.
+source [file join [file dirname [info script]] eco_common.tcl]
 report_state "Routed after the first round"
 
 # TILE OUTPUT MARGIN
@@ -57,10 +33,7 @@ report_state "With the tile output margin"
 
 # CELLS BEFORE REPAIR
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_snapshot $block]
 
 # REPAIR
 # The slew margin is 10 % here, against 35 % in the first round, because these parasitics are
@@ -136,9 +109,7 @@ report_state "After tile input slew, SDC derates"
 # Only new and resized cells move: every other cell is locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![cell_changed $before $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -157,11 +128,7 @@ check_placement -verbose
 # its old guides keeps its layers and most of its tracks.
 set changed_cells 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    incr changed_cells
-  }
+  incr changed_cells [cell_changed $before $inst]
 }
 set rerouted 0
 foreach net [$block getNets] {

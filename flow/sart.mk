@@ -66,14 +66,14 @@ $(TOP)/6_final.gds: $(TOP_STAMPS)_6_final_gds.sha256 | $(TOP)/6_final.odb
 
 # ECO
 # The last slew, capacitance and timing misses are repaired on the routed database, in the flow
-# variant eco: repair, incremental global route, detailed route of the touched nets and fill, then the
-# flow's own final report and GDS merge. Sign-off reads this variant.
-# Margins of 8 ps: in r15, with 5 ps, sign-off read setup and hold up to 5.7 ps below the ECO's own
-# view, whose new nets carry global-route estimates.
+# variants eco and eco2, each a round of repair, route and fill, then the flow's own final report and
+# GDS merge. Sign-off reads the second round.
 ECO_VARIANT ?= eco
+ECO2_VARIANT ?= eco2
 TOP_ECO := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO_VARIANT)
-top_eco_orfs = $(top_orfs) FLOW_VARIANT=$(ECO_VARIANT)
+TOP_ECO2 := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO2_VARIANT)
 ECO_STAMPS := $(STAMPS)/sart_$(ECO_VARIANT)
+ECO2_STAMPS := $(STAMPS)/sart_$(ECO2_VARIANT)
 ECO_MARGIN := 8
 # Slew margin of the ECO's repair, in percent of the limit. In r18 the ECO's repair at 20 % left no
 # slew miss on its global-route parasitics, and sign-off read 324.5 and 323.1 ps against 320 ps on two
@@ -81,29 +81,38 @@ ECO_MARGIN := 8
 # 264 ps at that ratio.
 ECO_SLEW_MARGIN := 35
 
-$(ECO_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = margin $(ECO_MARGIN) slew $(ECO_SLEW_MARGIN)
-$(ECO_STAMPS)_6_1_fill.sha256: $(TOP_STAMPS)_6_final.sha256 flow/eco.tcl flow/eco_net_names.tcl constraints/sart.func.sdc
+# A round of the ECO in its own flow variant: the routed database of the round before, its SDC and its
+# SPEF are copied in, the round's script repairs and routes, then the flow's final report and GDS merge.
+# $(call eco_round,VARIANT,SOURCE RESULTS,SOURCE STAMP,SOURCE TARGET,SCRIPT,SETUP MARGIN,HOLD MARGIN,SLEW MARGIN)
+define eco_round
+$(STAMPS)/sart_$(1)_6_1_fill.sha256: private STAMP_SETTINGS = setup $(6) hold $(7) slew $(8)
+$(STAMPS)/sart_$(1)_6_1_fill.sha256: $(3) flow/$(5) flow/eco_common.tcl flow/eco_net_names.tcl \
+	constraints/sart.func.sdc
 
-$(TOP_ECO)/6_1_fill.odb: $(ECO_STAMPS)_6_1_fill.sha256 | $(TOP)/6_final.odb
-	mkdir -p $(TOP_ECO)
-	cp $(TOP)/6_final.odb $(TOP_ECO)/6_0_routed.odb
-	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_0_routed.sdc
-	cp $(TOP)/6_final.sdc $(TOP_ECO)/5_route.sdc
-	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
-	$(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(TOP)/6_final.spef ECO_SETUP_MARGIN=$(ECO_MARGIN) ECO_HOLD_MARGIN=$(ECO_MARGIN) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) run
-	test -f $@
+$(BUILD_DIR)/sart/results/asap7/sart/$(1)/6_1_fill.odb: $(STAMPS)/sart_$(1)_6_1_fill.sha256 | $(4)
+	mkdir -p $$(@D)
+	cp $(2)/6_final.odb $$(@D)/6_0_routed.odb
+	for name in 6_0_routed 5_route 6_1_fill; do cp $(2)/6_final.sdc $$(@D)/$$$$name.sdc; done
+	$(top_orfs) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(5) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPEF=$(2)/6_final.spef ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) ECO_SLEW_MARGIN=$(8) run
+	test -f $$@
 
-$(ECO_STAMPS)_6_final.sha256: $(ECO_STAMPS)_6_1_fill.sha256
+$(STAMPS)/sart_$(1)_6_final.sha256: $(STAMPS)/sart_$(1)_6_1_fill.sha256
 
-$(TOP_ECO)/6_final.odb: $(ECO_STAMPS)_6_final.sha256 | $(TOP_ECO)/6_1_fill.odb
-	$(top_eco_orfs) do-6_final.sdc do-6_report
+$(BUILD_DIR)/sart/results/asap7/sart/$(1)/6_final.odb: $(STAMPS)/sart_$(1)_6_final.sha256 | \
+		$(BUILD_DIR)/sart/results/asap7/sart/$(1)/6_1_fill.odb
+	$(top_orfs) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report
 
-$(ECO_STAMPS)_6_final_gds.sha256: $(ECO_STAMPS)_6_final.sha256 $(TILE_VIEWS)/6_final.gds
+$(STAMPS)/sart_$(1)_6_final_gds.sha256: $(STAMPS)/sart_$(1)_6_final.sha256 $(TILE_VIEWS)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(ECO_STAMPS)_6_final_gds.sha256 | $(TOP_ECO)/6_final.odb
-	$(top_eco_orfs) do-gds
+$(BUILD_DIR)/sart/results/asap7/sart/$(1)/6_final.gds: $(STAMPS)/sart_$(1)_6_final_gds.sha256 | \
+		$(BUILD_DIR)/sart/results/asap7/sart/$(1)/6_final.odb
+	$(top_orfs) FLOW_VARIANT=$(1) do-gds
+endef
+
+# The first round repairs on the routed top with margins of 8 ps: in r15, with 5 ps, sign-off read
+# setup and hold up to 5.7 ps below the ECO's own view, whose new nets carry global-route estimates.
+$(eval $(call eco_round,$(ECO_VARIANT),$(TOP),$(TOP_STAMPS)_6_final.sha256,$(TOP)/6_final.odb,eco.tcl,$(ECO_MARGIN),$(ECO_MARGIN),$(ECO_SLEW_MARGIN)))
 
 # ECO, SECOND ROUND
 # The first round's result is repaired again on its own extracted parasitics (flow/eco_round2.tcl),
@@ -111,38 +120,10 @@ $(TOP_ECO)/6_final.gds: $(ECO_STAMPS)_6_final_gds.sha256 | $(TOP_ECO)/6_final.od
 # net is routed again in detail on the guides that the database keeps. Sign-off reads this variant.
 # Its slew margin is 10 %: the parasitics are extracted. Its setup margin is 10 ps, against 8 ps in
 # the first round, for the detailed route that follows it; hold keeps 8 ps.
-ECO2_VARIANT ?= eco2
-TOP_ECO2 := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO2_VARIANT)
-TOP_FINAL := $(TOP_ECO2)
-top_eco2_orfs = $(top_orfs) FLOW_VARIANT=$(ECO2_VARIANT)
-ECO2_STAMPS := $(STAMPS)/sart_$(ECO2_VARIANT)
 ECO2_SETUP_MARGIN := 10
 ECO2_SLEW_MARGIN := 10
-
-$(ECO2_STAMPS)_6_1_fill.sha256: private STAMP_SETTINGS = setup $(ECO2_SETUP_MARGIN) hold $(ECO_MARGIN) slew $(ECO2_SLEW_MARGIN)
-$(ECO2_STAMPS)_6_1_fill.sha256: $(ECO_STAMPS)_6_final_gds.sha256 flow/eco_round2.tcl flow/eco.tcl \
-	flow/eco_net_names.tcl constraints/sart.func.sdc
-
-$(TOP_ECO2)/6_1_fill.odb: $(ECO2_STAMPS)_6_1_fill.sha256 | $(TOP_ECO)/6_final.gds
-	mkdir -p $(TOP_ECO2)
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO2)/6_0_routed.odb
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_0_routed.sdc
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/5_route.sdc
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
-	$(top_eco2_orfs) RUN_SCRIPT=$(CURDIR)/flow/eco_round2.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SPEF=$(TOP_ECO)/6_final.spef ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_MARGIN) \
-	  ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) run
-	test -f $@
-
-$(ECO2_STAMPS)_6_final.sha256: $(ECO2_STAMPS)_6_1_fill.sha256
-
-$(TOP_ECO2)/6_final.odb: $(ECO2_STAMPS)_6_final.sha256 | $(TOP_ECO2)/6_1_fill.odb
-	$(top_eco2_orfs) do-6_final.sdc do-6_report
-
-$(ECO2_STAMPS)_6_final_gds.sha256: $(ECO2_STAMPS)_6_final.sha256 $(TILE_VIEWS)/6_final.gds
-
-$(TOP_ECO2)/6_final.gds: $(ECO2_STAMPS)_6_final_gds.sha256 | $(TOP_ECO2)/6_final.odb
-	$(top_eco2_orfs) do-gds
+$(eval $(call eco_round,$(ECO2_VARIANT),$(TOP_ECO),$(ECO_STAMPS)_6_final_gds.sha256,$(TOP_ECO)/6_final.gds,eco_round2.tcl,$(ECO2_SETUP_MARGIN),$(ECO_MARGIN),$(ECO2_SLEW_MARGIN)))
+TOP_FINAL := $(TOP_ECO2)
 
 top-eco: $(TOP_ECO2)/6_final.gds
 
