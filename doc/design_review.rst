@@ -11,7 +11,8 @@ reviews of the top's new clock structure (tile taps, port branches taken
 from the tree, scan output gates), and cases 34 to 36 from a review of its
 revision for r18 (the east port branch aimed by its latest register, the
 east column's sum registers clocked one stage later), each by a reviewer
-with only the requirements and the plan. Each row gives the failing case, its
+with only the requirements and the plan. Case 39 comes from the boundary
+correlation of r19 and the tile's own timing, not from a reviewer. Each row gives the failing case, its
 severity, the fix now in the plan or the interface note, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs in the
 design file.
@@ -344,7 +345,8 @@ design file.
        backward step uses, not every word the window takes.
      - ``make lane-survivors``: the flush flag and the read request change
        no result that the tile uses, proved. The step flag is undecided
-       after 600 s and stays a miss. ``make lane-survivors-case`` refutes a
+       after 600 s, and ABC's pdr leaves its miter undecided after 5,400 s
+       (run r20), so it stays a miss. ``make lane-survivors-case`` refutes a
        lane that loses the read of r[b+1].
    * - 38
      - Three tile mutants outside the lanes survive every bench run at the
@@ -362,6 +364,26 @@ design file.
        change no result that the tile uses, proved under the rule that the
        buffer in use is not written during its pass. The busy term is
        proved at the control and the reciprocal store and is undecided
-       after 240 s in the voxel pipeline and in the lanes, so it stays a
-       miss. ``make tile-survivors-case`` refutes a store that loses the
-       reads of buffer 0.
+       after 240 s in the voxel pipeline and in the lanes, and after 5,400 s
+       of ABC's pdr on both miters (run r20), so it stays a miss. ``make
+       tile-survivors-case`` refutes a store that loses the reads of
+       buffer 0.
+   * - 39
+     - The tile's timing views, written at an ideal clock edge with one
+       clock-to-output arc from the latest path and input checks at an
+       ideal data edge, read the tile-to-top sums up to 13.3 ps better than
+       flat timing in setup at SS and 8.1 ps better in hold at FF (r19).
+       The top's clock edge at a tile pin adds about 12 ps of insertion at
+       SS, and the earliest path to an output runs 12.5 ps ahead of the
+       latest at FF. Taking the clock edge alone into the views exposed the
+       input checks: top-to-tile setup then read up to 28.3 ps better.
+     - medium
+     - The views are written at the slowest clock-pin edge that the top
+       gives at SS (56.0 ps) and the fastest at FF (36.5 ps), take the input
+       setup checks at the 80 ps input limit, and the fast view's output
+       arcs from the earliest path (plan and integration note). The top
+       keeps its tile clock pins in that window; no own check holds it
+       there, only the correlation's paths.
+     - ``make boundary-correlation`` (run r20: within 0.3 ps in setup at SS
+       and 1.4 ps in hold at FF on the 40 worst paths each way; the input
+       checks up to 18.3 ps pessimistic)

@@ -159,10 +159,16 @@ corner decides. A top that uses the views keeps every tile clock pin at or
 below 56.0 ps at SS and at or above 36.5 ps at FF. The views time each
 input's setup check at the 80 ps transition limit and its hold check at an
 ideal edge, and the fast view's clock-to-output arcs follow the earliest
-path to each output. Written so from r19's tile, they read every one of the
-40 worst boundary paths each way within 1.1 ps (setup at SS) and 1.5 ps
-(hold at FF) of flat timing on r19's routed top, where r18's views read up
-to 15.3 and 8.1 ps better (``make boundary-correlation``, run r20).
+path to each output. Written so from the tile of r18, they read every one
+of the 40 worst boundary paths each way within 0.3 ps (setup at SS) and
+1.4 ps (hold at FF) of flat timing on r20's routed top, where the views
+written at an ideal edge read r19's up to 15.3 and 8.1 ps better (``make
+boundary-correlation``, runs r19 and r20). At the inputs they are
+pessimistic: up to 18.3 ps in setup, taken at the 80 ps limit, and 4.9 ps
+in hold (run r20). With the slower edge the tile's port registers read a
+mean insertion of 278.5 ps at SS, 214.5 ps at TT and 177.7 ps at FF in
+these views, against the table's r18 figures, at which r20's top was
+still aimed.
 
 Port budgets
 ------------

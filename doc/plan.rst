@@ -491,7 +491,15 @@ built by script after it.
   derate, which the tile's view writer puts beside each model
   (``sart_tile_<corner>.insertion``, 264.9 ps at SS). The view's largest
   insertion (275.9 ps without derate) put the tile's input registers about
-  24 ps early in r16.
+  24 ps early in r16. Each view is written at the clock-pin edge that
+  makes it pessimistic for the check that its corner decides: 56.0 ps at
+  SS, the slowest that r19's top gave a tile, and 36.5 ps at FF, the
+  fastest (46.0 ps at TT). That edge adds about 12 ps of insertion at SS
+  (278.5 ps then). Input setup checks are taken at the inputs' 80 ps
+  transition limit and hold checks at an ideal edge, and the fast view's
+  clock-to-output arcs follow the earliest path to each output, since
+  ``write_timing_model`` gives one arc from the latest (design review,
+  case 39).
 - Port branches (top). The tree builder reaches the spine's ends through
   long branch wires, which put the ingest input registers up to 150 ps
   after the registers' mean in a trial tree, and the port budgets count

@@ -290,3 +290,23 @@ on its typical-only Liberty and is an estimate.
      - 
      - 3,976 (router)
      - not signed off; the round was taken out of the flow at ad84e0a
+   * - r20
+     - tile
+     - r18's layout (equal stage stamps), views rewritten at 63f25f7, sign-off at d18709e
+     - views at the delivered clock edge, sign-off with ``--record``, own checks
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 ps at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS (28 passed); the new views read the boundary within 0.3 ps (setup) and 1.4 ps (hold) of flat
+   * - r20
+     - top, second ECO round
+     - r19's first round, ECO round of 711efe2, signed off at d18709e on the views of 63f25f7, 8 threads
+     - repair on extracted parasitics, detailed route of every net on kept guides, sign-off with ``--record``, flat timing, own checks
+     - +0.8 (sign-off)
+     - 0
+     - +2.3 ps at FF (sign-off)
+     - 0
+     - 0
+     - 0 slew pins; SIGNOFF PASS (29 passed) in the second run, after the tile's; the first, beside the tile's, failed only ``levels``; flat timing +1.4 ps setup, +2.3 ps hold

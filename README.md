@@ -11,8 +11,8 @@ stand in two rows beside it.
 
 ![Routed top from its merged GDS: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_gds.png)
 
-The design is **not signed off**. Release 1.0 is the layout of run r18, the
-first `make signoff` run as one command, from a clean clone of commit
+Release 1.0 is **not signed off** at the top. It is the layout of run r18,
+the first `make signoff` run as one command, from a clean clone of commit
 ff2e6b5 with an empty build folder. The partition `sart_tile` gives SIGNOFF
 PASS there, with its three planted faults caught. The top `sart` passes DRC,
 LVS, routing, grid, IR, parasitics, power, port skew, hold at every corner,
@@ -28,12 +28,18 @@ miss stands in `signoff/pending` with its figure and cause.
 Since the release, main carries one RTL change with its reason from r18's
 sign-off: the decoder keeps one copy of its configuration and reciprocal
 repeaters for each tile column. Run r19 built the top again with it (the
-tile is r18's layout, with equal stage stamps) and its ECO now aims the
-east column's sum registers with delay stages. The release's setup miss is
-gone, and sign-off on r19's top reads new, equally small misses that came
-with the ECO's reroute: setup -12.2 ps at SS, hold -11.6 ps at FF and 10
-slew pins (SIGNOFF OPEN: 27 passed; open: slack, electrical). r19 was not run from an empty build folder,
-so release 1.0 stays r18's layout.
+tile is r18's layout, with equal stage stamps). Run r20 added a second ECO
+round on r19's top, which repairs on the first round's extracted
+parasitics and routes every net again on its kept guides, and rewrote the
+tile's timing views at the clock-pin edge that the top delivers. On that
+layout sign-off gives **SIGNOFF PASS at both levels** (tile 28 passed, top
+29 passed), flat timing passes (setup +1.4 ps at SS, hold +2.3 ps at
+FF) and the tile views read within 0.3 ps (setup) and 1.4 ps (hold) of
+flat timing at the tile boundary. r20 ran in r19's build folder, not from
+an empty one, and its top was built and repaired on the earlier tile views:
+at main, `make signoff` rebuilds the top from synthesis on the new views,
+and that clean run has not been made. Release 1.0 therefore stays r18's
+layout.
 
 The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
 a report, a review or a failing test.
@@ -56,8 +62,9 @@ standing open.
 ## Targets and results
 
 Figures are from the `signoff` runs of r18 on the layouts that `make
-signoff` built at commit ff2e6b5, unless a run of the project's own script
-is named. Every figure through an SRAM rests on its typical-only Liberty
+signoff` built at commit ff2e6b5 (the release), unless another run is named;
+r20's figures come from the layout of the second ECO round on main, signed
+off at commit d18709e, and from the own scripts run on it there. Every figure through an SRAM rests on its typical-only Liberty
 and is an estimate.
 
 | Target | Specification | Result | Run |
@@ -67,13 +74,14 @@ and is an estimate.
 | Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r18 |
 | Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r18 |
 | Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF, at a reciprocal input); +15.8 ps between the tile's own registers | r18; the internal figure from OpenSTA on r17's identical tile |
-| Top setup at SS | slack at least 0 | -14.2 ps, 1 endpoint, after the ECO | r18 |
-| Top hold at SS, TT and FF | slack at least 0 | +0.3 ps (FF), +15.5 ps (TT), +27.3 ps (SS) | r18 |
+| Top setup at SS | slack at least 0 | +0.8 ps (a tile's sum into the spine) after the second ECO round; the release: -14.2 ps, 1 endpoint | r20; r18 |
+| Top hold at SS, TT and FF | slack at least 0 | +2.3 ps (FF), +14.7 ps (TT), +29.3 ps (SS); the release: +0.3 ps at FF | r20; r18 |
+| Top slew, capacitance | within the limits | 0 pins over; the release: 2 slew pins | r20; r18 |
 | Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed, every port register within 45.5 ps of the mean clock arrival (east branch latest +10.7 ps at SS, +25.6 ps at FF; west branch earliest -30.2 ps at SS) | r18 |
 | Partition utilization | 54 % | 54.5 % placed, 57.4 % routed with the clock tree and hold buffers | r09, r18 |
 | Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1, 209,467 um2 of at most 210,000), tile 131.004 x 158.22 um (20,727 um2 of at most 20,800), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r18 |
 | Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r18 |
-| SLVT share | at most 28 % | tile 8.2 %, top 10.6 %, block 8.5 % | `make slvt-share`, r18 |
+| SLVT share | at most 28 % | tile 8.2 %, top 11.5 %, block 8.6 % (release: top 10.6 %, block 8.5 %) | `make slvt-share`, r20 |
 | Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile; 0.84 % top | r18 |
 | Power | estimate 0.6 W | 869.5 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r18 |
 | Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r18 |
@@ -81,7 +89,8 @@ and is an estimate.
 | Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; the top's scan outputs read 0 outside shift | `make scan-shift-tile scan-shift-top`, r18 |
 | Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r18 |
 | Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels (tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20) | r18, CI |
-| Flat timing across both levels | slack at least 0 | func setup -15.6 ps at SS (4 endpoints: the broadcast register of the top's setup miss and 3 east-column sums), func and shift hold +0.2 ps at FF, shift setup passes | `make flat-timing`, r18 |
+| Flat timing across both levels | slack at least 0 | func setup +1.4 ps at SS, func hold +2.3 ps at FF, shift hold +4.3 ps at FF, shift setup passes; the release: func setup -15.6 ps at SS (4 endpoints) | `make flat-timing`, r20; r18 |
+| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | at most 0.3 ps better in setup at SS and 1.4 ps in hold at FF (release views: 13.4 and 8.5 ps) | `make boundary-correlation`, r20; r18 |
 
 runs/runs.rst holds every run that decided something, with a record of each.
 The hand-off views, the withdrawn views with their replacements and the
@@ -115,7 +124,7 @@ signed off.
 | `make platform` | the run-time platform copy without the withdrawn macro |
 | `make tile-final`, `make tile-views` | the partition to GDS, then its abstract, netlist and one Liberty view per corner |
 | `make top-final` | the top to GDS on the tile's views |
-| `make top-eco` | the timing ECO on the routed top, which sign-off reads |
+| `make top-eco` | the two rounds of the timing ECO on the routed top (variants `eco` and `eco2`); sign-off reads the second |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner (the top's as a setup view and a hold view, each calibrated at the ports against the routed block), netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow setup and hold views to the top's sign-off at its ports |
 | `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; the tile's sign-off and checks run beside the top's flow, the top's checks beside its sign-off. It takes about four and a half hours on this machine and runs outside CI (run r18). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
@@ -160,10 +169,11 @@ a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
 ports). `lane-survivors` holds the three lane mutants that survive the
 bench against the lane with the tile control, and `tile-survivors` the
 tile's three other survivors against two copies of the tile control and
-reciprocal store (each with a `-case` target). Run r18: flat timing and the
-boundary correlation fail, and every other own check that it ran passes,
-the view comparison included. `lane-survivors` and `tile-survivors` fail,
-each on one mutant that its proof leaves undecided (run r19).
+reciprocal store (each with a `-case` target). Run r20: every own check
+passes (`check-floorplan-top` run as its script on r19's placed top, which
+r20 kept) except `lane-survivors` and `tile-survivors`, which fail, each on
+one mutant that its proof leaves undecided. `handoff-compare` was last run
+in r18.
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
 bug in the design's own hazards, and requires the bench or
@@ -171,39 +181,28 @@ bug in the design's own hazards, and requires the bench or
 
 ## Open items
 
-- Top setup and hold on main (run r19). The per-column repeater copies
-  removed the release's setup miss: the reciprocal broadcast is no longer
-  among the worst paths (design review, case 29). After the ECO, sign-off
-  reads setup -12.2 ps at SS from the image reset register into the clock
-  gate enable of `u_image_out.g_data[0]` and -1.2 ps into
-  `u_spine_sum.east_sum[102]`, and hold -11.6 ps at FF on 3 endpoints
-  (`u_decoder.recip_valid_q[5]` into `recip_valid[5]`). The ECO's own session
-  had left setup at +8.1 ps: all three came with its reroute of every net.
-- Slew on main (run r19): 10 pins over the limit at SS, worst 371.3 ps
-  against 320 ps at the input of the east column's reciprocal copy
-  `u_decoder.g_column[3].recip_data_r[18]`, whose net crosses the spine,
-  and 90.1 ps against the tile view's 80 ps at `u_tile[7]/res_group[1]`.
-- The ECO routes every signal net again, clock nets included, after it
-  repairs on global-route parasitics, so it never sees its own routed
-  result. A second round that repairs on the first round's extracted
-  parasitics read the r19 top exactly as sign-off did (setup and slew equal,
-  hold 0.6 ps off), but routing only the touched nets and their neighbours
-  left 3,976 route violations against kept wires, so it was taken out of
-  the flow again (run record r19). A second round that reroutes every
-  signal net but the clock nets was not tried.
-- Flat timing across both levels (`make flat-timing`, run r19): func setup
-  -12.2 ps at SS on 6 endpoints (the clock gate enable above, four
-  east-column sums into the spine from -9.4 to -0.4 ps, which sign-off
-  through the tile views reads above 0, and `east_sum[102]`), func hold
-  -11.6 ps at FF on the top-internal path above, shift passes. At the
-  release (run r18) it read -15.6 ps at SS on 4 endpoints.
-- The tile views still read better than flat timing at the tile boundary
-  (`make boundary-correlation`): up to 15.3 ps in setup at SS and 8.1 ps
-  in hold at FF, where 2 ps is allowed (run r19; r18: 13.4 and 8.5 ps). The causes are one scalar
-  check per input taken at an ideal transition, the ideal clock edge at the
-  tile's clock pin (the top gives 46 to 56 ps), and one clock-to-output arc
-  that holds the latest path. The tile closes with the clock pin driven by
-  BUFx2 in its own sign-off.
+- A clean `make signoff` at main. r20 signs off both levels on a layout
+  whose top was built, aimed and repaired on the tile views of r18, which
+  main has replaced (the new ones give the tile's port registers 278.5 ps
+  of insertion at SS, against 264.9 ps). At main the top's stage stamps
+  name the new views, so `make signoff` rebuilds the top from synthesis;
+  that run, from an empty build folder, has not been made, and until it
+  passes the release stays r18.
+- Thin margins on r20's top: setup +0.8 ps at SS on a tile's sum into the
+  spine (`u_tile[7]` into `u_spine_sum.g_column[3].g_slot[0].sum_q[23]`)
+  and hold +2.3 ps at FF (`u_decoder.sample_data[24]` into
+  `g_column[0].recip_data_r[24]`). The second ECO round's session had left
+  setup at +10.1 ps on the earlier views with the tiles' outputs derated,
+  and its input hold stopped at +3.5 ps on an ingest input whose setup
+  window leaves no room (run record r20).
+- The tile views are written for tile clock pins between the slowest
+  edge at SS (56.0 ps) and the fastest at FF (36.5 ps) that r19's top
+  gave. No own check holds a rebuilt top to that window; the boundary
+  correlation sees its effect on the 40 worst paths each way. At the
+  inputs the views are pessimistic, up to 18.3 ps in setup (checks taken
+  at the 80 ps limit) and 4.9 ps in hold (run r20).
+- `make handoff` was not run on r20, since its targets would rebuild the
+  top at main; the hand-off views are the release's (r18).
 - The top's setup and hold views read no better than the top's sign-off at
   any of 587 port checks (`make handoff-compare`, run r18), the closest
   0.95 ps under it in hold at `image_data`. The views' hold margin of 12 ps
@@ -226,7 +225,9 @@ bug in the design's own hazards, and requires the bench or
   rule that the buffer in use is not written during its pass, and the busy
   term stuck at 1 is proved at the control and the reciprocal store but
   undecided after 240 s in the voxel pipeline and the lanes (design review,
-  case 38). The two undecided mutants stay misses.
+  case 38). ABC's pdr, run for 5,400 s on each of the three undecided
+  miters, left them undecided too (run r20). The two undecided mutants stay
+  misses.
 - The ray-bank flush spacing that replaces the plan's bypass rests on a
   search of geometries and on the bench's assertion, not on a proof (plan,
   section Subset schedule). No bench run brings two flushes of one entry
