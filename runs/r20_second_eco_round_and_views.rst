@@ -176,8 +176,14 @@ figures.
    SIGNOFF PASS sart_tile: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 ``signoff run --release`` at the top, at d18709e in a folder of its own
-(``-j 6``), started at 23:01; its result is given below when it finished
-before this record was written.
+(``-j 6``, 23:01 to 00:05):
+
+.. code-block:: text
+
+   SIGNOFF PASS sart: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+These release runs are on r20's layout, which is not a release: it did not
+come from an empty build folder, and main's flow would rebuild its top.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,8 @@ tile's timing views at the clock-pin edge that the top delivers. On that
 layout sign-off gives **SIGNOFF PASS at both levels** (tile 28 passed, top
 29 passed), flat timing passes (setup +1.4 ps at SS, hold +2.3 ps at
 FF) and the tile views read within 0.3 ps (setup) and 1.4 ps (hold) of
-flat timing at the tile boundary. r20 ran in r19's build folder, not from
+flat timing at the tile boundary. `signoff run --release` passes at both
+levels on that layout too (tile 29, top 30 passed). r20 ran in r19's build folder, not from
 an empty one, and its top was built and repaired on the earlier tile views:
 at main, `make signoff` rebuilds the top from synthesis on the new views,
 and that clean run has not been made. Release 1.0 therefore stays r18's
