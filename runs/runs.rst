@@ -309,4 +309,4 @@ on its typical-only Liberty and is an estimate.
      - +2.3 ps at FF (sign-off)
      - 0
      - 0
-     - 0 slew pins; SIGNOFF PASS (29 passed) in the second run, after the tile's; the first, beside the tile's, failed only ``levels``; flat timing +1.4 ps setup, +2.3 ps hold
+     - 0 slew pins; SIGNOFF PASS (29 passed) in the second run, after the tile's; the first, beside the tile's, failed only ``levels``; ``--release`` passes at both levels (tile 29, top 30 passed); flat timing +1.4 ps setup, +2.3 ps hold
