@@ -4,11 +4,13 @@ OPENROAD ?= openroad
 
 # THREADS
 # Every stage of a level runs at one thread count, so that a rerun repeats its result: 8 for the
-# tile and for the top, as in r17. The count is part of each level's floorplan stamp, so
-# the stages from the floorplan on are redone at another count. Synthesis wrote the same tile
+# tile, as in r17, and 12 for the top, whose flow and two ECO rounds run alone once the tile's
+# sign-off and checks have ended (three detailed routes, most of a clean run's time, on a 15-core
+# machine). The count is part of each level's floorplan stamp, so the stages from the floorplan
+# on are redone at another count. Synthesis wrote the same tile
 # database at 3 and 8 threads and is left out. NUM_CORES is refused to keep the counts in one place.
 TILE_THREADS ?= 8
-TOP_THREADS ?= 8
+TOP_THREADS ?= 12
 ifeq ($(origin NUM_CORES),command line)
 $(error NUM_CORES is not read; the flow runs at TILE_THREADS=$(TILE_THREADS) and TOP_THREADS=$(TOP_THREADS))
 endif

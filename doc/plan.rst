@@ -726,9 +726,11 @@ tile's views and GDS enter the top's stamps by their own hashes, because
 the top may read them from another build folder.
 
 A placer or router run at another thread count need not give the same
-layout, so each level runs at one count, 8 threads for the tile and for
-the top and its ECO, as in r17. The count is part of each level's floorplan
-stamp. Synthesis wrote the same tile database at 3 and at 8 threads, so
+layout, so each level runs at one count: 8 threads for the tile, as in
+r17, and 12 for the top and its ECO rounds from r21 on (8 until r20). In a
+clean run the top's flow runs alone once the tile's sign-off and checks
+have ended, and its three detailed routes are most of the run's time on a
+15-core machine. The count is part of each level's floorplan stamp. Synthesis wrote the same tile database at 3 and at 8 threads, so
 its stamp leaves the count out.
 
 A stamp holds the inputs last seen, not those of the result. Reverting an

@@ -134,7 +134,7 @@ A stage is redone when the content of its inputs changes, not their dates.
 Its stamp in `build/stamps` holds the hashes of those inputs (plan, section
 Flow), and a dry run (`make -n`) writes the stamps and lists only the stages
 that would run. The tile runs at `TILE_THREADS=8` and the top at
-`TOP_THREADS=8`. `NUM_CORES` is refused, so that every run of a level uses
+`TOP_THREADS=12`. `NUM_CORES` is refused, so that every run of a level uses
 the same count.
 
 A build folder whose results were built before the stamps existed is
