@@ -382,8 +382,8 @@ design file.
        gives at SS (56.0 ps) and the fastest at FF (36.5 ps), take the input
        setup checks at the 80 ps input limit, and the fast view's output
        arcs from the earliest path (plan and integration note). The top
-       keeps its tile clock pins in that window; no own check holds it
-       there, only the correlation's paths.
+       keeps its tile clock pins in that window, which the boundary
+       correlation checks at both corners.
      - ``make boundary-correlation`` (run r20: within 0.3 ps in setup at SS
        and 1.4 ps in hold at FF on the 40 worst paths each way; the input
        checks up to 18.3 ps pessimistic)

@@ -156,7 +156,8 @@ The tile's views are written for a clock-pin transition of 56.0 ps at SS,
 routed top gave its eight tile clock pins (45.7 to 56.0 ps at SS, 36.5 to
 49.0 ps at FF), so that each view is pessimistic for the check that its
 corner decides. A top that uses the views keeps every tile clock pin at or
-below 56.0 ps at SS and at or above 36.5 ps at FF. The views time each
+below 56.0 ps at SS and at or above 36.5 ps at FF, which ``make
+boundary-correlation`` checks on the routed top. The views time each
 input's setup check at the 80 ps transition limit and its hold check at an
 ideal edge, and the fast view's clock-to-output arcs follow the earliest
 path to each output. Written so from the tile of r18, they read every one

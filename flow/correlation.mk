@@ -5,6 +5,8 @@
 # hierarchical run reads each tile as its Liberty model, as sign-off does, and the flat run reads the
 # tile's netlist and SPEF, as flat-timing does. The flat run picks the 20 worst boundary paths each way,
 # so it goes first, and a path that the model reads more than 2 ps better than the flat netlist fails.
+# The hierarchical run also holds the transition at each tile's clock pin to the figure that its view
+# was written at (flow/sart_tile/timing_model.tcl): at most that figure at SS, at least it at FF.
 BOUNDARY_DIR ?= $(CHECKS_DIR)/boundary_correlation
 BOUNDARY_THREADS ?= 3
 
@@ -13,6 +15,7 @@ boundary_correlation = CORNER=$(1) VIEW=$(2) SDC_FILE=constraints/sart.func.sdc 
 	TOP_NETLIST=$(FLAT_DIR)/sart/layout/final.v TILE_NETLIST=$(FLAT_DIR)/sart_tile/layout/final.v \
 	TOP_SPEF=$(FLAT_DIR)/sart/parasitics/$(FLAT_SPEF_$(1)).spef \
 	TILE_SPEF=$(FLAT_DIR)/sart_tile/parasitics/$(FLAT_SPEF_$(1)).spef TILE_LIB=$(TILE_VIEWS)/sart_tile_$(1).lib \
+	TILE_VIEW_SCRIPT=flow/sart_tile/timing_model.tcl \
 	PATHS_FILE=$(3)/flat_paths_$(1).tcl TABLE_FILE=$(3)/$(1).rst \
 	$(4) $(STA) -no_init -threads $(BOUNDARY_THREADS) -exit scripts/boundary_correlation.tcl
 
@@ -33,7 +36,8 @@ boundary-correlation:
 # input setup checks and earlier outputs. The model as written is timed first with no limit, and the
 # edited one is then held within 10 ps of its worst difference, so that only the edit can fail it.
 # Failures of the runs on the model as written are boundary-correlation's to report, and the case
-# reads only their paths and worst difference.
+# reads only their paths and worst difference. A second case says that the slow view was written at a
+# 40 ps clock edge, faster than the top's tile clock pins, which the window check must refuse.
 BOUNDARY_CASE_DIR = $(CHECKS_DIR)/boundary_correlation_case
 
 boundary-correlation-case:
@@ -50,3 +54,8 @@ boundary-correlation-case:
 	$(call expect_failure,$(call boundary_correlation,slow,hier,$(BOUNDARY_CASE_DIR), \
 	  TILE_LIB=$(BOUNDARY_CASE_DIR)/sart_tile_slow.lib TOLERANCE_PS=$$(awk "BEGIN {print $$worst + 10}")), \
 	  $(BOUNDARY_CASE_DIR)/hier_slow_optimistic.log,^FAIL .* better than flat)
+	sed 's/clock_pin_transition \[dict create slow [0-9.]*/clock_pin_transition [dict create slow 40.0/' \
+	  flow/sart_tile/timing_model.tcl > $(BOUNDARY_CASE_DIR)/timing_model_fast_edge.tcl
+	@$(call expect_failure,$(call boundary_correlation,slow,hier,$(BOUNDARY_CASE_DIR), \
+	  TILE_VIEW_SCRIPT=$(BOUNDARY_CASE_DIR)/timing_model_fast_edge.tcl TOLERANCE_PS=1000), \
+	  $(BOUNDARY_CASE_DIR)/hier_slow_clock_edge.log,^FAIL .* tile clock pins .* at most the view.s 40.0 ps)

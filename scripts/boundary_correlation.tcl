@@ -480,6 +480,42 @@ if {$view eq "flat"} {
   close $channel
 }
 
+# CLOCK PIN WINDOW
+# Each tile view is written at one transition at the tile's clock pin, which its script sets: the
+# slowest edge of the window at SS and the fastest at FF. A tile clock pin that the top drives more
+# slowly at SS, or faster at FF, than its view assumes makes the view optimistic at that tile.
+if {$view eq "hier"} {
+  set view_script [setting TILE_VIEW_SCRIPT]
+  if {![file readable $view_script]
+      || ![regexp {set clock_pin_transition \[dict create ([^\]]*)\]} [read [open $view_script]] -> window]
+      || ![dict exists $window $corner]} {
+    report 0 "$label: no $corner clock pin transition in the view script '$view_script'"
+  } else {
+    set assumed [dict get $window $corner]
+    set outside {}
+    set slews {}
+    foreach inst $tiles {
+      set name [get_full_name $inst]
+      set slew [clock_pin_slew $name]
+      if {$slew eq ""} {
+        report 0 "$label: no transition at $name/clk"
+        continue
+      }
+      lappend slews $slew
+      if {($min_max eq "max" && $slew > $assumed) || ($min_max eq "min" && $slew < $assumed)} {
+        lappend outside "$name/clk $slew ps"
+      }
+    }
+    set bound [dict get {max "at most" min "at least"} $min_max]
+    if {[llength $slews] > 0} {
+      set slews [lsort -real $slews]
+      report [expr {[llength $outside] == 0 && [llength $slews] == [llength $tiles]}] \
+        [format "%s: tile clock pins %s to %s ps, %s the view's %s ps%s" $label [lindex $slews 0] \
+          [lindex $slews end] $bound $assumed [expr {[llength $outside] ? " ([join $outside {, }])" : ""}]]
+    }
+  }
+}
+
 if {$failures > 0} {
   puts "FAIL boundary_correlation $label: $failures failures"
   exit 1

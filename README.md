@@ -198,8 +198,9 @@ bug in the design's own hazards, and requires the bench or
   window leaves no room (run record r20).
 - The tile views are written for tile clock pins between the slowest
   edge at SS (56.0 ps) and the fastest at FF (36.5 ps) that r19's top
-  gave. No own check holds a rebuilt top to that window; the boundary
-  correlation sees its effect on the 40 worst paths each way. At the
+  gave. `make boundary-correlation` holds a rebuilt top's tile clock pins
+  to that window (added after r20; r20's pins read 46.8 to 56.0 ps at SS
+  and 37.8 to 49.2 ps at FF when it was tried on r20's databases). At the
   inputs the views are pessimistic, up to 18.3 ps in setup (checks taken
   at the 80 ps limit) and 4.9 ps in hold (run r20).
 - `make handoff` was not run on r20, since its targets would rebuild the
