@@ -347,7 +347,14 @@ design file.
        no result that the tile uses, proved. The step flag is undecided
        after 600 s, and ABC's pdr leaves its miter undecided after 5,400 s
        (run r20), so it stays a miss. ``make lane-survivors-case`` refutes a
-       lane that loses the read of r[b+1].
+       lane that loses the read of r[b+1]. By reasoning only, not checked:
+       the step flag differs from the original only in a reset and the
+       three cycles after it, when the lane's gates are shut unless a reset
+       returns one or two cycles after its release. A window then takes a
+       different word during that reset, and the harness compares
+       ``interpolated`` in every cycle, reset included, which is stricter
+       than the tile's use. A 1,800 s pdr trial with resets kept at least
+       8 cycles apart was also undecided (r21 record).
    * - 38
      - Three tile mutants outside the lanes survive every bench run at the
        top: the busy term of the stage tokens stuck at 1, which keeps the

@@ -67,7 +67,7 @@ $(TOP)/6_final.gds: $(TOP_STAMPS)_6_final_gds.sha256 | $(TOP)/6_final.odb
 # ECO
 # The last slew, capacitance and timing misses are repaired on the routed database, in the flow
 # variants eco and eco2, each a round of repair, route and fill, then the flow's own final report and
-# GDS merge. Sign-off reads the second round.
+# GDS merge, and a third round (eco3) of threshold voltage swaps only. Sign-off reads the third.
 ECO_VARIANT ?= eco
 ECO2_VARIANT ?= eco2
 TOP_ECO := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO_VARIANT)
@@ -117,15 +117,24 @@ $(eval $(call eco_round,$(ECO_VARIANT),$(TOP),$(TOP_STAMPS)_6_final.sha256,$(TOP
 # ECO, SECOND ROUND
 # The first round's result is repaired again on its own extracted parasitics (flow/eco_round2.tcl),
 # with the tiles' clock-to-output arcs derated for the boundary correlation's difference, and every
-# net is routed again in detail on the guides that the database keeps. Sign-off reads this variant.
+# net is routed again in detail on the guides that the database keeps.
 # Its slew margin is 10 %: the parasitics are extracted. Its setup margin is 10 ps, against 8 ps in
 # the first round, for the detailed route that follows it; hold keeps 8 ps.
 ECO2_SETUP_MARGIN := 10
 ECO2_SLEW_MARGIN := 10
 $(eval $(call eco_round,$(ECO2_VARIANT),$(TOP_ECO),$(ECO_STAMPS)_6_final_gds.sha256,$(TOP_ECO)/6_final.gds,eco_round2.tcl,$(ECO2_SETUP_MARGIN),$(ECO_MARGIN),$(ECO2_SLEW_MARGIN)))
-TOP_FINAL := $(TOP_ECO2)
 
-top-eco: $(TOP_ECO2)/6_final.gds
+# ECO, THIRD ROUND
+# Pins that the second round's detailed route left near the slew limit get faster threshold voltages
+# on their drivers (flow/eco_round3.tcl), without moving a cell or a wire. Sign-off reads this variant.
+# Its slew margin is 5 %: the second round's extraction is the layout that sign-off reads.
+ECO3_VARIANT ?= eco3
+TOP_ECO3 := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO3_VARIANT)
+ECO3_SLEW_MARGIN := 5
+$(eval $(call eco_round,$(ECO3_VARIANT),$(TOP_ECO2),$(ECO2_STAMPS)_6_final_gds.sha256,$(TOP_ECO2)/6_final.gds,eco_round3.tcl,$(ECO2_SETUP_MARGIN),$(ECO_MARGIN),$(ECO3_SLEW_MARGIN)))
+TOP_FINAL := $(TOP_ECO3)
+
+top-eco: $(TOP_ECO3)/6_final.gds
 
 clean-top:
 	rm -rf $(BUILD_DIR)/sart

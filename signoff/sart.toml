@@ -2,10 +2,10 @@ include = ["signoff/sart.limits.toml", "signoff/sart.power.toml"]
 design = "designs/sart.json"
 patience = 4
 
-# The routed top after the second round of its timing ECO is signed off. The databases before it are
-# variants eco and base (signoff run signoff/sart.toml -D variant=eco).
+# The routed top after the third round of its timing ECO is signed off. The databases before it are
+# variants eco2, eco and base (signoff run signoff/sart.toml -D variant=eco2).
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/sart/results/asap7/sart/base/1_2_yosys.v"
