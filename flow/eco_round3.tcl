@@ -19,10 +19,11 @@ set slew_limit 320.0
 set slew_target [expr {$slew_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set faster [dict create R L L SL]
 set swaps 0
+set swapped [dict create]
 set left_slow {}
 foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_*" *] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[get_property $pin slew_max] * 1e12 <= $slew_target} {
+    if {[get_property $pin slew_max] <= $slew_target} {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -32,16 +33,23 @@ foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_*" *] {
       lappend left_slow [get_full_name $pin]
       continue
     }
+    if {[dict exists $swapped [get_full_name $driver_cell]]} {
+      continue
+    }
     set master [get_property $driver_cell ref_name]
+    dict set swapped [get_full_name $driver_cell] $master
     replace_cell $driver_cell ${base}_ASAP7_75t_[dict get $faster $vt]
     incr swaps
     utl::info FLW 996 [format "Slew at %s: driver %s from %s to %s, %.1f ps." [get_full_name $pin] \
       [get_full_name $driver_cell] $master [get_property $driver_cell ref_name] \
-      [expr {[get_property $pin slew_max] * 1e12}]]
-    if {[get_property $pin slew_max] * 1e12 > $slew_target} {
+      [get_property $pin slew_max]]
+    if {[get_property $pin slew_max] > $slew_target} {
       lappend left_slow [get_full_name $pin]
     }
   }
+}
+if {$swaps > 100} {
+  utl::error FLW 973 "$swaps threshold voltage swaps: the second round left more than a few pins near the slew limit."
 }
 utl::info FLW 997 "$swaps threshold voltage swaps; [llength $left_slow] pins still above [format %.0f $slew_target] ps: $left_slow"
 report_state "After threshold voltage swaps"
