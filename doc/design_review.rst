@@ -393,4 +393,7 @@ design file.
        correlation checks at both corners.
      - ``make boundary-correlation`` (run r20: within 0.3 ps in setup at SS
        and 1.4 ps in hold at FF on the 40 worst paths each way; the input
-       checks up to 18.3 ps pessimistic)
+       checks up to 18.3 ps pessimistic). Run r21, the first top built on
+       these views: setup within 0.4 ps, but one tile output's hold path
+       23.4 ps better through the fast view (``img_data[77]``) and three
+       tile clock pins at up to 58.2 ps at SS, both open

@@ -607,6 +607,15 @@ made or changed get new guides. Rerouting only the touched nets and their
 neighbours instead left 3,976 route violations between new and kept wires
 on r19.
 
+A third round (``flow/eco_round3.tcl``) reads the second round's own
+extraction and gives each driver of a pin within 5 % of the 320 ps slew
+limit the next faster threshold voltage of the same cell. A swap keeps the
+cell's footprint and pins, so no cell moves and no wire changes, and the
+round stops if hold ends worse than it began or if more than 100 drivers
+need a swap. On r21 the second round's detailed route left one pin at
+320.8 ps in sign-off (a 137 um net), which the round's session read
+alike, and seven swaps brought it to 313.2 ps.
+
 A clock gate is never enabled straight from a tile pin. Its own branch
 clocks it ahead of the registers, so such an enable loses that much of the
 port budget (149 ps on the reciprocal strobe in the first tree). The tile's

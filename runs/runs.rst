@@ -310,3 +310,33 @@ on its typical-only Liberty and is an estimate.
      - 0
      - 0
      - 0 slew pins; SIGNOFF PASS (29 passed) in the second run, after the tile's; the first, beside the tile's, failed only ``levels``; ``--release`` passes at both levels (tile 29, top 30 passed); flat timing +1.4 ps setup, +2.3 ps hold
+   * - r21
+     - tile
+     - clean clone of 69113e8, empty build folder, 8 threads
+     - ``make signoff SIGNOFF_FLAGS=--record``, synthesis to GDS, views, sign-off, own checks
+     - +20.0 (sign-off)
+     - 0
+     - +6.4 ps at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS (28 passed); placed database equal to r18's
+   * - r21
+     - top, two ECO rounds
+     - same run, 12 threads, first top on the views of 63f25f7
+     - synthesis to GDS, two ECO rounds, sign-off with ``--record``, flat timing, own checks
+     - +10.8 (sign-off)
+     - 0
+     - +0.7 ps at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF FAIL (28 passed; failed: electrical, one slew pin at 320.8 ps of 320); flat timing +18.3 ps setup, +0.7 ps hold; survivor checks undecided
+   * - r21
+     - top, third ECO round
+     - r21's second round, ECO round of 6da95a0 run by its make commands, sign-off with ``--out``
+     - threshold voltage swaps on 7 drivers, no cell or wire moved
+     - +10.8 (sign-off)
+     - 0
+     - +0.7 ps at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS (30 passed), run with ``--out`` outside make; worst slew 313.2 ps; flat timing and own checks not run on it

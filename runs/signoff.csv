@@ -1,19 +1,19 @@
 name,figure,value
 sart,bench_image_latency_cycles,18284
 sart,bench_subset_cycles,9008
-sart,cell_area_um2,6345.57
+sart,cell_area_um2,6443.88
 sart,core_area_um2,203245
 sart,die_area_um2,209467
 sart,excepted_endpoints,353
 sart,exceptions,17
-sart,hold_slack_ns,0.00234
+sart,hold_slack_ns,0.000721
 sart,max_delays_ns,10.909
 sart,period_ns,0.909
-sart,power_mw,869.119
-sart,setup_slack_ns,0.000835
+sart,power_mw,869.351
+sart,setup_slack_ns,0.010804
 sart,synth_cells,30712
 sart,timed_endpoints,33704
-sart,wire_length_um,509790
+sart,wire_length_um,511106
 sart_tile,bench_image_latency_cycles,18284
 sart_tile,bench_subset_cycles,9008
 sart_tile,cell_area_um2,4408.29

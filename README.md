@@ -38,9 +38,22 @@ FF) and the tile views read within 0.3 ps (setup) and 1.4 ps (hold) of
 flat timing at the tile boundary. `signoff run --release` passes at both
 levels on that layout too (tile 29, top 30 passed). r20 ran in r19's build folder, not from
 an empty one, and its top was built and repaired on the earlier tile views:
-at main, `make signoff` rebuilds the top from synthesis on the new views,
-and that clean run has not been made. Release 1.0 therefore stays r18's
-layout.
+at main, `make signoff` rebuilds the top from synthesis on the new views.
+
+Run r21 is that clean run: `make signoff` from a clean clone of 69113e8
+with an empty build folder, the first top built and repaired on the new
+views. The tile gives SIGNOFF PASS (28 passed). The top passes every check
+but one: SIGNOFF FAIL (28 passed; failed: electrical), for one pin at
+320.8 ps against the 320 ps slew limit. Its setup is +10.8 ps at SS and its
+hold +0.7 ps at FF, and flat timing passes (setup +18.3 ps, hold +0.7 ps).
+Every own check passes except the two mutant survivor checks and the
+boundary correlation, where the fast tile view reads one tile output's
+hold path 23.4 ps better than flat timing (+20.7 ps flat). Main adds a
+third ECO round that gives the drivers of pins near the slew limit a
+faster threshold voltage without moving a cell or a wire. Run on r21's
+database by its make commands and signed off there, it gives SIGNOFF PASS (30 passed), with the worst slew at 313.2 ps and
+the slack unchanged. That pair is not one command: the clean `make signoff` at main, with the third
+round in the flow, has not been made, so release 1.0 stays r18's layout.
 
 The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
 a report, a review or a failing test.
@@ -64,8 +77,9 @@ standing open.
 
 Figures are from the `signoff` runs of r18 on the layouts that `make
 signoff` built at commit ff2e6b5 (the release), unless another run is named;
-r20's figures come from the layout of the second ECO round on main, signed
-off at commit d18709e, and from the own scripts run on it there. Every figure through an SRAM rests on its typical-only Liberty
+r21's figures come from the clean `make signoff` run at 69113e8 and, where
+named, from the third ECO round that main adds, signed off on r21's
+database. Every figure through an SRAM rests on its typical-only Liberty
 and is an estimate.
 
 | Target | Specification | Result | Run |
@@ -73,25 +87,25 @@ and is an estimate.
 | Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r18 |
 | Image exact against the reference model | bit exact | every bench run passes on the RTL and on both netlists (gatesim) | r18 |
 | Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r18 |
-| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r18 |
-| Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF, at a reciprocal input); +15.8 ps between the tile's own registers | r18; the internal figure from OpenSTA on r17's identical tile |
-| Top setup at SS | slack at least 0 | +0.8 ps (a tile's sum into the spine) after the second ECO round; the release: -14.2 ps, 1 endpoint | r20; r18 |
-| Top hold at SS, TT and FF | slack at least 0 | +2.3 ps (FF), +14.7 ps (TT), +29.3 ps (SS); the release: +0.3 ps at FF | r20; r18 |
-| Top slew, capacitance | within the limits | 0 pins over; the release: 2 slew pins | r20; r18 |
+| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r21 (equal in r18) |
+| Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF, at a reciprocal input); +15.8 ps between the tile's own registers | r21; the internal figure from OpenSTA on r17's identical tile |
+| Top setup at SS | slack at least 0 | +10.8 ps (the sequencer's residual bin into `u_tile[7]`), equal after the third ECO round; the release: -14.2 ps, 1 endpoint | r21; r18 |
+| Top hold at SS, TT and FF | slack at least 0 | +0.7 ps (FF, `ingest_valid`), +10.3 ps (TT), +29.7 ps (SS), equal after the third ECO round; the release: +0.3 ps at FF | r21; r18 |
+| Top slew, capacitance | within the limits | 0 pins over after the third ECO round (worst 313.2 ps); after the second round 1 pin at 320.8 ps; the release: 2 slew pins | r21; r18 |
 | Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed, every port register within 45.5 ps of the mean clock arrival (east branch latest +10.7 ps at SS, +25.6 ps at FF; west branch earliest -30.2 ps at SS) | r18 |
 | Partition utilization | 54 % | 54.5 % placed, 57.4 % routed with the clock tree and hold buffers | r09, r18 |
 | Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1, 209,467 um2 of at most 210,000), tile 131.004 x 158.22 um (20,727 um2 of at most 20,800), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r18 |
 | Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r18 |
-| SLVT share | at most 28 % | tile 8.2 %, top 11.5 %, block 8.6 % (release: top 10.6 %, block 8.5 %) | `make slvt-share`, r20 |
+| SLVT share | at most 28 % | tile 8.2 %, top 11.7 %, block 8.65 % after the second ECO round, to which the third adds 7 SLVT cells (release: top 10.6 %, block 8.5 %) | `make slvt-share`, r21 |
 | Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile; 0.84 % top | r18 |
-| Power | estimate 0.6 W | 869.5 mW, the eight tiles counted at the 107.9 mW of their own run (mostly SRAM Liberty power) | r18 |
+| Power | estimate 0.6 W | 869.4 mW, the eight tiles counted at the 107.8 mW of their own run (mostly SRAM Liberty power) | r21 |
 | Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r18 |
 | SRAMs | 128 planned at eight lanes | 112 (14 a tile at six lanes) | r02 |
 | Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; the top's scan outputs read 0 outside shift | `make scan-shift-tile scan-shift-top`, r18 |
 | Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r18 |
 | Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels (tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20) | r18, CI |
-| Flat timing across both levels | slack at least 0 | func setup +1.4 ps at SS, func hold +2.3 ps at FF, shift hold +4.3 ps at FF, shift setup passes; the release: func setup -15.6 ps at SS (4 endpoints) | `make flat-timing`, r20; r18 |
-| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | at most 0.3 ps better in setup at SS and 1.4 ps in hold at FF (release views: 13.4 and 8.5 ps) | `make boundary-correlation`, r20; r18 |
+| Flat timing across both levels | slack at least 0 | func setup +18.3 ps at SS, func hold +0.7 ps at FF, shift hold +0.7 ps at FF, shift setup passes, on the second ECO round's layout; the release: func setup -15.6 ps at SS (4 endpoints) | `make flat-timing`, r21; r18 |
+| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | setup at SS within 0.4 ps; hold at FF at most 0.4 ps better on 39 of 40 paths and 23.4 ps better on one tile output (`u_tile[0]/img_data[77]`, +20.7 ps flat), a miss; tile clock pins up to 58.2 ps at SS against the slow view's 56.0 ps, a miss (release views: 13.4 and 8.5 ps) | `make boundary-correlation`, r21; r18 |
 
 runs/runs.rst holds every run that decided something, with a record of each.
 The hand-off views, the withdrawn views with their replacements and the
@@ -127,7 +141,7 @@ signed off.
 | `make top-final` | the top to GDS on the tile's views |
 | `make top-eco` | the two rounds of the timing ECO on the routed top (variants `eco` and `eco2`); sign-off reads the second |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner (the top's as a setup view and a hold view, each calibrated at the ports against the routed block), netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow setup and hold views to the top's sign-off at its ports |
-| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; the tile's sign-off and checks run beside the top's flow, the top's checks beside its sign-off. It takes about four and a half hours on this machine and runs outside CI (run r18). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; the tile's sign-off and checks run beside the top's flow, the top's checks beside its sign-off. It took 4 h 47 min on this machine with two ECO rounds, the top at 12 threads (run r21), and runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
 
 A stage is redone when the content of its inputs changes, not their dates.
@@ -165,16 +179,17 @@ a bad input: `scan-shift-tile`, `scan-shift-top` (`scan-shift-case`),
 `reset-sim`, `slvt-share`, `flat-timing`, `check-withdrawn`,
 `check-withdrawn-gds`, `check-floorplan-tile`, `check-floorplan-top`
 (`floorplan-figures-case`), `lane-equivalence`, `boundary-correlation`
-(the tile views against flat timing at the tile boundary) and
+(the tile views against flat timing at the tile boundary, and the tile
+clock pins against the views' clock edge) and
 `handoff-compare` (the top's slow views against the top's sign-off at its
 ports). `lane-survivors` holds the three lane mutants that survive the
 bench against the lane with the tile control, and `tile-survivors` the
 tile's three other survivors against two copies of the tile control and
-reciprocal store (each with a `-case` target). Run r20: every own check
-passes (`check-floorplan-top` run as its script on r19's placed top, which
-r20 kept) except `lane-survivors` and `tile-survivors`, which fail, each on
-one mutant that its proof leaves undecided. `handoff-compare` was last run
-in r18.
+reciprocal store (each with a `-case` target). Run r21, the clean run:
+every own check passes except `lane-survivors` and `tile-survivors`, which
+fail, each on one mutant that its proof leaves undecided, and `boundary-correlation`, which fails on one tile output's hold path (pending list). The checks
+that read the routed top ran on the second ECO round's layout.
+`handoff-compare` was last run in r18.
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
 bug in the design's own hazards, and requires the bench or
@@ -182,20 +197,21 @@ bug in the design's own hazards, and requires the bench or
 
 ## Open items
 
-- A clean `make signoff` at main. r20 signs off both levels on a layout
-  whose top was built, aimed and repaired on the tile views of r18, which
-  main has replaced (the new ones give the tile's port registers 278.5 ps
-  of insertion at SS, against 264.9 ps). At main the top's stage stamps
-  name the new views, so `make signoff` rebuilds the top from synthesis;
-  that run, from an empty build folder, has not been made, and until it
-  passes the release stays r18.
-- Thin margins on r20's top: setup +0.8 ps at SS on a tile's sum into the
-  spine (`u_tile[7]` into `u_spine_sum.g_column[3].g_slot[0].sum_q[23]`)
-  and hold +2.3 ps at FF (`u_decoder.sample_data[24]` into
-  `g_column[0].recip_data_r[24]`). The second ECO round's session had left
-  setup at +10.1 ps on the earlier views with the tiles' outputs derated,
-  and its input hold stopped at +3.5 ps on an ingest input whose setup
-  window leaves no room (run record r20).
+- A clean `make signoff` at main. r21's clean run at 69113e8 failed at the
+  top on one slew pin only (320.8 ps of 320). The third ECO round that
+  main adds mends it on r21's database without moving a cell or a wire,
+  and sign-off passes there (run record r21), but the clean run with that
+  round in the flow has not been made, and until it passes the release
+  stays r18.
+- The ingest window. On r21's top hold at FF is +0.7 ps at `ingest_valid`
+  (sign-off and flat timing alike), and the worst ingest data inputs read
+  +10 ps of setup in the second ECO round's session, the round's setup
+  margin, at which its hold repair stopped. Each ingest input pays the
+  on-chip variation of its register's whole clock branch against the
+  reference register of the port budgets, which shares only the root of
+  the tree with it (the clock structure's cost, run records r16 and
+  r17). The second round's session read that pin at -4.0 ps, because it
+  takes its port budgets from a register 11.4 ps after the mean at SS.
 - The tile views are written for tile clock pins between the slowest
   edge at SS (56.0 ps) and the fastest at FF (36.5 ps) that r19's top
   gave. `make boundary-correlation` holds a rebuilt top's tile clock pins
@@ -203,8 +219,8 @@ bug in the design's own hazards, and requires the bench or
   and 37.8 to 49.2 ps at FF when it was tried on r20's databases). At the
   inputs the views are pessimistic, up to 18.3 ps in setup (checks taken
   at the 80 ps limit) and 4.9 ps in hold (run r20).
-- `make handoff` was not run on r20, since its targets would rebuild the
-  top at main; the hand-off views are the release's (r18).
+- `make handoff` was not run on r20 or r21; the hand-off views are the
+  release's (r18).
 - The top's setup and hold views read no better than the top's sign-off at
   any of 587 port checks (`make handoff-compare`, run r18), the closest
   0.95 ps under it in hold at `image_data`. The views' hold margin of 12 ps
