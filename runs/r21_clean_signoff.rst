@@ -222,5 +222,9 @@ Not run
 - Flat timing, the boundary correlation and the checks on the routed top
   were run on the second round's layout only. The third round changes the
   threshold voltage of seven buffers and no wire.
-- ``make handoff`` on r21 (the release's views stay those of r18), and
-  ``signoff run --release``.
+- ``make handoff-compare`` and ``signoff run --release``. ``make handoff``
+  ran afterwards at 322c894 in the same build folder (6 min 21 s): make
+  ran only the third round's three stages, which gave the same 7 swaps,
+  and then wrote every view of both levels (29 files in the manifest; both
+  abstracts passed ``flow/check_abstract.sh``). The release's views stay
+  those of r18.

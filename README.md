@@ -219,8 +219,11 @@ bug in the design's own hazards, and requires the bench or
   and 37.8 to 49.2 ps at FF when it was tried on r20's databases). At the
   inputs the views are pessimistic, up to 18.3 ps in setup (checks taken
   at the 80 ps limit) and 4.9 ps in hold (run r20).
-- `make handoff` was not run on r20 or r21; the hand-off views are the
-  release's (r18).
+- The hand-off views of the release are r18's. `make handoff` at 322c894
+  in r21's build folder ran only the third ECO round's stages (the same 7
+  swaps) and then built every view of both levels from r21 (29 files in
+  the manifest, both abstracts checked), but `make handoff-compare` was not
+  run on them, and they are not a release.
 - The top's setup and hold views read no better than the top's sign-off at
   any of 587 port checks (`make handoff-compare`, run r18), the closest
   0.95 ps under it in hold at `image_data`. The views' hold margin of 12 ps
