@@ -152,8 +152,12 @@ leaves the tile 22 ps earlier than its view says. The view's table starts
 at 221.2 ps at its smallest load (1.44 fF), so the difference does not come
 from the top's load on the pin. The path was not among r20's 20 worst, so
 r20's correlation did not read it. Its flat hold is +20.7 ps, and flat
-timing passes. The cause inside the tile is not yet found; the pending list
-holds the miss.
+timing passes. A lead, not a proven cause: the tile's output buffer for
+that pin (``output1003``) sits 71 um from the pin on the bottom edge, and
+OpenSTA on the tile alone (FF, 36.5 ps at the clock pin, 6.3 fF on the
+pin) reads 26.9 ps on that wire, which the model carries inside its arc,
+where the flat run reads the buffer's output and the stitched net. The
+pending list holds the miss.
 
 The boundary correlation at 69113e8 did not yet hold the tile clock pins
 to the views' window (9130507 added that). Its hierarchical runs, repeated
