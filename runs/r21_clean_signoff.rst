@@ -146,11 +146,12 @@ Boundary correlation
 The other 39 hold paths read at most 0.4 ps better through the fast view.
 On the failing one, from the tile's image read data register
 ``u_image.read_data[77]`` into ``u_image_out.g_data[0].data_q[77]``, the
-view's clock-to-output arc reads 227.4 ps from the tile's clock pin, and
-the flat netlist 205.4 ps to the driver inside the tile: the register
-leaves the tile 22 ps earlier than its view says. The view's table starts
-at 221.2 ps at its smallest load (1.44 fF), so the difference does not come
-from the top's load on the pin. The path was not among r20's 20 worst, so
+data reaches the capture register at 487.6 ps through the view and at
+464.2 ps flat. The view's arc puts the pin at 227.4 ps after the tile's
+clock pin, and the top's wire and cells from the pin to the capture add
+45.6 ps. Flat, the tile's output buffer switches at 205.4 ps after the
+clock pin, and its wire to the pin together with the top's part add
+44.2 ps. The path was not among r20's 20 worst, so
 r20's correlation did not read it. Its flat hold is +20.7 ps, and flat
 timing passes. A lead, not a proven cause: the tile's output buffer for
 that pin (``output1003``) sits 71 um from the pin on the bottom edge, and
