@@ -132,7 +132,7 @@ module sart
   logic [1:0]          res_group;
   logic [TILES-1:0]    res_valid;
   logic [TILES-1:0][63:0]  res_data;
-  logic [TILES-1:0][95:0]  psum;
+  logic [TILES-1:0][4*PSUM_BITS-1:0] psum;
   logic [TILES-1:0]    img_rd;
   logic [3:0][8:0]     img_addr;
   logic [TILES-1:0]    img_valid;

@@ -14,8 +14,8 @@ package sart_pkg;
 
   // FORMATS
   localparam int VOXEL_BITS    = 16;
-  localparam int PSUM_BITS     = 24;                   // tile partial sum of one ray
-  localparam int SLICE_BITS    = 27;                   // slice sum of one ray
+  localparam int PSUM_BITS     = 28;                   // tile partial sum of one ray, below 4,096 x 65,536
+  localparam int SLICE_BITS    = 31;                   // slice sum of one ray, below 8 x 2^28
   localparam int RESIDUAL_BITS = 16;
   localparam int POSITION_BITS = 24;                   // bin position, 15 fraction bits
 

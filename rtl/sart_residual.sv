@@ -177,7 +177,7 @@ module sart_residual
     logic [SLICE_BITS:0]     save_carry;
     logic [SLICE_BITS-1:0]   save_majority;
 
-    assign sample_term   = {4'd0, sample_line[5][32 * i +: 16], 8'd1};
+    assign sample_term   = {{(SLICE_BITS - 23){1'b0}}, sample_line[5][32 * i +: 16], 8'd1};
     assign west_term     = ~{2'd0, west_sum[i]};
     assign east_term     = ~{2'd0, east_sum[i]};
     assign save_sum      = sample_term ^ west_term ^ east_term;

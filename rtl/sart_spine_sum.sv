@@ -8,7 +8,7 @@ module sart_spine_sum
 
   input  logic                 column_load,          // partial sums valid at the tile edge
   input  logic                 pair_load,
-  input  logic [TILES-1:0][95:0] psum,
+  input  logic [TILES-1:0][4*PSUM_BITS-1:0] psum,
 
   output logic [3:0][PSUM_BITS+1:0] west_sum,
   output logic [3:0][PSUM_BITS+1:0] east_sum

@@ -20,7 +20,7 @@ module sart_tile
   input  logic         res_rd,
   input  logic [8:0]   res_bin,
   input  logic [1:0]   res_group,
-  output logic [95:0]  psum,
+  output logic [4*PSUM_BITS-1:0] psum,
   input  logic         res_valid,
   input  logic [63:0]  res_data,
 

@@ -61,8 +61,8 @@ module sart_lane_equivalence #(
   // LANES
   wire        gold_contains;
   wire        mutant_contains;
-  wire [23:0] gold_stored;
-  wire [23:0] mutant_stored;
+  wire [27:0] gold_stored;
+  wire [27:0] mutant_stored;
   wire [15:0] gold_interpolated;
   wire [15:0] mutant_interpolated;
   wire        gold_ren;

@@ -20,7 +20,7 @@ module sart_lane_observed #(
   input  wire [6:0]  residual_address,
   input  wire [15:0] residual_value,
   input  wire [6:0]  entry,                            // the bank entry that the proof follows
-  input  wire [23:0] fetch                             // word that a read returns
+  input  wire [27:0] fetch                             // word that a read returns
 );
 
   // RESET
@@ -165,7 +165,7 @@ module sart_lane_observed #(
   wire [63:0] mutant_wmask;
   wire [5:0]  gold_flags;
   wire [5:0]  mutant_flags;
-  reg  [23:0] bank_word = 24'd0;
+  reg  [27:0] bank_word = 28'd0;
 
   sart_lane gold (
     .clk              (clk),
@@ -261,7 +261,7 @@ module sart_lane_observed #(
   // read by one lane only, reads of two addresses, or a read of the followed entry while the banks
   // differ there. A lane must not take an apart word into its window or onto stored, and a flush that
   // adds one makes a write that counts as differing. The proof follows one entry of each bank, chosen
-  // freely and then held, so it covers every entry. Only the low 24 bits are modelled, because the
+  // freely and then held, so it covers every entry. Only the low 28 bits are modelled, because the
   // lane writes no others.
   reg [6:0] entry_held = 7'd0;
   reg       apart = 1'b0;
@@ -275,7 +275,7 @@ module sart_lane_observed #(
   wire gold_hit    = gold_wen && gold_waddr == entry;
   wire mutant_hit  = mutant_wen && mutant_waddr == entry;
   wire same_write  = gold_hit && mutant_hit && !gold_spoilt && !mutant_spoilt
-                     && &gold_wmask[23:0] && &mutant_wmask[23:0] && gold_wdata[23:0] == mutant_wdata[23:0];
+                     && &gold_wmask[27:0] && &mutant_wmask[27:0] && gold_wdata[27:0] == mutant_wdata[27:0];
 
   // WORDS THAT A LANE TAKES
   // A flush adds the word inside the interval when the write registers load, which a reset also does.

@@ -337,8 +337,8 @@ package sart_model;
                 lanes, cosine, sine, partial);
         for (int l = 0; l < lanes; l++)
           for (int b = 0; b < BINS; b++) begin
-            if (partial[l][b] >= (1 << 24))
-              $fatal(1, "model: tile %0d lane %0d bin %0d partial sum %0d exceeds 24 bits", t, l, b, partial[l][b]);
+            if (partial[l][b] >= (1 << 28))
+              $fatal(1, "model: tile %0d lane %0d bin %0d partial sum %0d exceeds 28 bits", t, l, b, partial[l][b]);
             if (partial[l][b] > partial_peak[l])
               partial_peak[l] = partial[l][b];
             slice_sum[l][b] += partial[l][b];

@@ -26,7 +26,7 @@ module sart_tile_reset_tb;
   logic res_rd;
   logic [8:0] res_bin;
   logic [1:0] res_group;
-  wire [95:0] psum;
+  wire [111:0] psum;
   logic res_valid;
   logic [63:0] res_data;
   logic img_rd;
