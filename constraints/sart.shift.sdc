@@ -8,8 +8,8 @@ set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
 # MODE
-# Scan shift: the tester holds scan_en and test_mode high.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the tester holds test_mode high. scan_en is left free, so that this mode also times
+# its change between shift and capture at the tester's clock, into every scan flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets inactive while it shifts.
 set_case_analysis 1 [get_ports {rst_n presetn}]

@@ -17,8 +17,8 @@ set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
 # MODE
-# Scan shift: the tester holds scan_en and test_mode high.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: the tester holds test_mode high. scan_en is left free, so that this mode also times
+# its change between shift and capture at the tester's clock, into every scan flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
 # The top holds the tile's reset inactive while it shifts.
 set_case_analysis 1 [get_ports rst_n]

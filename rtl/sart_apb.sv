@@ -110,7 +110,7 @@ module sart_apb
     read_value = 32'd0;
     case (word)
       WORD_ID:         read_value = IDENTITY;
-      WORD_STATUS:     read_value = {29'd0, clk_reset, frame_error_q, busy_q};
+      WORD_STATUS:     read_value = {29'd0, clk_reset, frame_error_q, busy_q & !clk_reset};
       WORD_SUBSETS:    read_value = {24'd0, subsets_q};
       WORD_ITERATIONS: read_value = {24'd0, iterations_q};
       WORD_RELAX:      read_value = {24'd0, relax_q};

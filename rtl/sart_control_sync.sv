@@ -53,6 +53,7 @@ module sart_control_sync (
   logic [18:0] status_q;
   logic        status_req_q;
   logic        fresh;
+  logic        send;
 
   // SYNCHRONIZERS
   // Not reset with this domain: after a clk reset the request must be seen at its
@@ -75,15 +76,12 @@ module sart_control_sync (
 
   // COMMAND
   assign busy_now = engine_busy | start_q;
-  assign take     = armed & req_sync & !ack_q & !pclk_reset;
+  assign take     = rst_n & armed & req_sync & !ack_q & !pclk_reset;
   assign accept   = take & !busy_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed         <= 1'b0;
-      ack_q         <= 1'b0;
-      accepted_q    <= 1'b0;
-      toggle_q      <= 1'b0;
       start_q       <= 1'b0;
       frame_error_q <= 1'b0;
     end else begin
@@ -93,23 +91,33 @@ module sart_control_sync (
         armed <= 1'b1;
       end
 
-      if (pclk_reset) begin
-        ack_q <= 1'b0;
-      end else if (take) begin
-        ack_q      <= 1'b1;
-        accepted_q <= accept;
-      end else if (!req_sync) begin
-        ack_q <= 1'b0;
-      end
-
       start_q <= accept & cmd_start;
 
       if (accept & cmd_start) begin
-        toggle_q      <= !toggle_q;
         frame_error_q <= 1'b0;
       end else if (frame_error) begin
         frame_error_q <= 1'b1;
       end
+    end
+  end
+
+  // ANSWER
+  // The pclk side takes the answer under its synchronized copy of the acknowledge, which can
+  // still read high for two pclk edges after the acknowledge falls. The acknowledge and the
+  // answer therefore stay as they are through a clk reset, until the request is seen low.
+  always_ff @(posedge clk) begin
+    if (pclk_reset) begin
+      ack_q      <= 1'b0;
+      accepted_q <= 1'b0;
+      toggle_q   <= 1'b0;
+    end else if (take) begin
+      ack_q      <= 1'b1;
+      accepted_q <= accept;
+      if (accept & cmd_start) begin
+        toggle_q <= !toggle_q;
+      end
+    end else if (!req_sync) begin
+      ack_q <= 1'b0;
     end
   end
 
@@ -134,21 +142,26 @@ module sart_control_sync (
   // A status is sent whenever it differs from the last one sent, and once after
   // each reset of either domain.
   assign status_now = {busy_now, frame_error_q, toggle_q, cycles};
+  assign send       = !status_req_q & !ack_sync & (fresh | (status_now != status_q));
 
+  // The status word is loaded only with a new request, once the acknowledge is seen low, and no
+  // reset clears it, so that the pclk side never reads it changing under a request that it can
+  // still see high.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_req_q <= 1'b0;
-      status_q     <= 19'd0;
-      fresh        <= 1'b1;
-    end else if (pclk_reset) begin
+    if (!rst_n | pclk_reset) begin
       status_req_q <= 1'b0;
       fresh        <= 1'b1;
-    end else if (!status_req_q & !ack_sync & (fresh | (status_now != status_q))) begin
+    end else if (send) begin
       status_req_q <= 1'b1;
-      status_q     <= status_now;
       fresh        <= 1'b0;
     end else if (status_req_q & ack_sync) begin
       status_req_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & !pclk_reset & send) begin
+      status_q <= status_now;
     end
   end
 

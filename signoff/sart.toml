@@ -61,7 +61,7 @@ reason = "command and configuration, held while the request is high and taken in
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_sync.status_q", "u_control_sync.cmd_accepted", "u_control_sync.cmd_toggle"]
-reason = "status and the command's answer, held while the status request or acknowledge is high and taken in pclk only under its synchronized level"
+reason = "status and the command's answer, loaded only with a new request or acknowledge, held until the pclk side has ended that handshake (a clk reset clears neither), and taken in pclk only under its synchronized level"
 
 [[crossing]]
 scheme = "other"
