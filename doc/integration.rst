@@ -27,8 +27,8 @@ database it came from.
      - ``sart.gds``, the tiles merged
      - the flow's GDS stage; the top's is that of its ECO
    * - Abstract
-     - ``sart_tile.lef``, pins on M6, VDD and VSS on M6
-     - ``sart.lef``, pins on M7, VDD and VSS on M9
+     - ``sart_tile.lef``, pins on M5, VDD and VSS on M6
+     - ``sart.lef``, pins on M4, VDD and VSS on M9
      - ``write_abstract_lef`` on the routed database; the supply straps of
        the named layer become pins where the abstract has none
    * - Liberty
@@ -81,11 +81,9 @@ sign-off at every port; in run r18 all 587 port checks read no better than
 sign-off, the closest 0.95 ps under it in hold at ``image_data``.
 
 The tile's views keep one arc a pin and are read only by the top's flow.
-They read up to 15.9 ps better than flat timing in setup and 7.7 ps in hold
-at the tile boundary (``make boundary-correlation``, run r17), because each
-input check is taken at an ideal transition, the clock edge at the tile's
-clock pin is ideal, and each output has one arc. The top's sign-off and
-flat timing (``make flat-timing``) are the figures of record inside ``sart``.
+How closely they follow flat timing at the tile boundary is given under
+Clock below. The top's sign-off and flat timing (``make flat-timing``) are
+the figures of record inside ``sart``.
 
 Withdrawn views and their replacements
 --------------------------------------
@@ -169,7 +167,10 @@ pessimistic: up to 18.3 ps in setup, taken at the 80 ps limit, and 4.9 ps
 in hold (run r20). With the slower edge the tile's port registers read a
 mean insertion of 278.5 ps at SS, 214.5 ps at TT and 177.7 ps at FF in
 these views, against the table's r18 figures, at which r20's top was
-still aimed.
+still aimed. On r21's routed top the tree drove three tile clock pins at
+up to 58.2 ps at SS, above the slow view's 56.0 ps, and the fast view read
+one hold path (``img_data[77]`` of ``u_tile[0]``) 23.4 ps better than flat
+timing, with the other 39 within 0.4 ps. This is an open item.
 
 Port budgets
 ------------
@@ -234,6 +235,12 @@ grid down to the tile's pins.
      - 0.84 % (r18)
      - 869.5 mW with the eight tiles (r18)
 
+The top's figure holds for the feed that sign-off modelled, which the chip
+must give each engine: VDD and VSS bumps each on a 40 um square grid with
+16 um pads, the VSS grid offset by 20 um in x and y, the pattern centred on
+the die, and each pad meeting the M9 straps beneath it (about 7.9 mA a bump
+by the plan's estimate).
+
 The power is that of the bench's sustained workload, with the SRAMs at
 3 mW for each 256x64 macro and 2 mW for each ray bank as the specification
 assumes. It rests on the typical-only SRAM Liberty and is an estimate.
@@ -250,12 +257,12 @@ Resets
      - Alone, it
    * - ``rst_n``
      - ``clk``
-     - 16 ``clk`` cycles with ``clk`` running
+     - 16 ``clk`` cycles and 4 ``pclk`` cycles, with both clocks running
      - returns the engine to idle; the APB side reads STATUS.CLK_RESET as
        1 and keeps the configuration
    * - ``presetn``
      - ``pclk``
-     - 4 ``pclk`` cycles with ``pclk`` running
+     - 16 ``clk`` cycles and 4 ``pclk`` cycles, with both clocks running
      - returns the APB registers to their reset values; the ``clk`` side
        finishes its run on the configuration it copied at START
 

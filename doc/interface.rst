@@ -52,12 +52,17 @@ A reset of one domain alone does the following.
   free. The APB side sees the engine in reset (STATUS.CLK_RESET is 1,
   STATUS.BUSY reads 0), ends a pending command or configuration write with
   PSLVERR, and refuses new ones with PSLVERR until the ``clk`` side is out of
-  reset. The configuration registers keep their values.
+  reset. The configuration registers keep their values. FRAME_ERROR and
+  CYCLES read 0 once the first status after the reset has arrived.
 * ``presetn`` alone. The APB registers return to their reset values and the
   pending APB transfer is lost. A reconstruction in progress continues with
   the configuration it copied at START. After the reset the ``clk`` side
-  sends a fresh status, so STATUS.BUSY reads 1 again within about 12 ``pclk``
-  cycles if the engine is still busy, and commands are refused while it is.
+  sends a fresh status, so STATUS.BUSY reads 1 again within 10 ``pclk`` and
+  10 ``clk`` cycles of the release of ``presetn`` if the engine is still
+  busy, and commands are refused while it is.
+
+Either clock may run slower than rated, at any ratio to the other, and
+``pclk`` may stop outside a reset. STATUS catches up once it runs again.
 
 The image memory is not cleared by either reset. It is cleared at the start
 of each reconstruction, so no output depends on memory contents at power-up.
@@ -170,12 +175,13 @@ Bits not listed read 0 and are ignored on write.
      - [15:0] cycles of the last completed subset, saturating at 65,535
 
 Reads of ID, STATUS, SUBSETS, ITERATIONS, RELAX and CYCLES complete in the
-first access cycle with PSLVERR low. A read of any other offset returns 0
-with PSLVERR. A write to ID, STATUS, CYCLES or an unmapped offset completes
+first access cycle with PSLVERR low. A read of any other offset completes
+in the first access cycle and returns 0 with PSLVERR. A write to ID, STATUS, CYCLES or an unmapped offset completes
 at once with PSLVERR and changes nothing. A write to CTRL with bit 0 clear
 completes at once, OKAY, with no effect. ``apb_prdata`` changes only in the
 cycle that completes a read and is 0 after ``presetn``, so it holds the last
-value read through writes and idle cycles.
+value read through writes and idle cycles. It is free while ``presetn`` is
+low.
 
 START and writes to SUBSETS, ITERATIONS and RELAX are commands. A command
 holds ``apb_pready`` low while it crosses to the ``clk`` side by a four-phase
@@ -205,11 +211,14 @@ when the write is accepted. Outcomes:
      - accepted
      - accepted
    * - ``rst_n`` asserted during the handshake
-     - PSLVERR
-     - PSLVERR
+     - PSLVERR, or OKAY if the ``clk`` side accepted the command before the
+       reset reached it; a START so accepted is abandoned by the reset
+     - PSLVERR, or OKAY with the register written if the ``clk`` side
+       accepted the write before the reset reached it
 
 An accepted START copies SUBSETS, ITERATIONS and RELAX into the ``clk``
-domain, clears FRAME_ERROR and starts a reconstruction. The engine uses only
+domain, clears FRAME_ERROR as the START write completes and starts a
+reconstruction. The engine uses only
 these copies until it is idle again. BUSY is set in the first cycle of the
 START write, so a second START before the first is answered is refused.
 
@@ -220,7 +229,7 @@ START. STATUS.BUSY is cleared only by a status whose toggle matches the
 latest START accepted on the ``pclk`` side, so a status that was on its way
 before a START cannot end that START's run. After a reset of either domain
 the first status is taken as it is, unless a START is accepted first.
-BUSY falls within about 12 ``pclk`` cycles of ``done``. CYCLES is updated by
+BUSY falls within 10 ``pclk`` and 10 ``clk`` cycles of ``done``. CYCLES is updated by
 the same status.
 
 A ``presetn`` pulse in the middle of a START write may let the run start
@@ -266,13 +275,16 @@ above LANES are ignored. The geometry must satisfy cos^2 + sin^2 <= 1
 (values in units of 2^-14, so C^2 + S^2 <= 2^28); other geometry gives an
 undefined image, although the engine still finishes.
 
-While the engine is idle ``ingest_ready`` is low. After an accepted START
-the engine takes and drops beats until one whose bits [31:0] equal the tag.
-That beat is the header. If its counts differ from the copied SUBSETS and
-ITERATIONS, the engine sets FRAME_ERROR and returns to idle without an image
-or ``done``, leaving the rest of the stream at the source. The next START
-drops beats up to the next tag. Data beats can hold the tag by chance, so a
-source that stops inside a reconstruction must be reset with the engine.
+While the engine is idle ``ingest_ready`` is low. Once the ``clk`` side has
+accepted START, which can be before the write completes, the engine takes
+and drops beats until one whose bits [31:0] equal the tag. While it seeks
+the tag the engine takes at most one beat every two cycles. That beat is the
+header. If its counts differ from the copied SUBSETS and ITERATIONS, the
+engine sets FRAME_ERROR and returns to idle without an image or ``done``,
+leaving the rest of the stream at the source. After a frame error the source
+must drop the rest of that stream before the next START. Data beats can
+hold the tag by chance, so a source that stops inside a reconstruction must
+be reset with the engine.
 
 After the header, ``ingest_ready`` falls whenever the engine cannot store
 the next beat. It waits for a free reciprocal buffer before the first
@@ -288,8 +300,9 @@ Image output
 After the last subset the engine sends the image in slice raster order:
 beat n covers row y = n / 32 and columns x = 8 (n mod 32) to
 8 (n mod 32) + 7, with voxel (x + i, y) in ``image_data[16i+15:16i]``,
-unsigned. ``image_last`` is high with beat 4,095 only. ``image_valid`` may
-stay low between beats. ``done`` is high for exactly one cycle, the cycle
+unsigned. ``image_last`` is high with beat 4,095 only, and is meaningful
+only with ``image_valid``. With ``image_ready`` high the 4,096 beats leave
+in consecutive cycles. ``done`` is high for exactly one cycle, the cycle
 after the one whose rising edge takes the last beat. BUSY then falls.
 
 Timing of a reconstruction

@@ -82,14 +82,18 @@ P fits 24 bits unsigned.
 Forward pass. Voxel value v (16 bits unsigned) is split as
 hi = (v f) >> 8 and lo = v - hi, and lane l adds lo to bin b and hi to bin
 b + 1 of its view. The tile's partial sum of one ray is the sum over the
-tile's voxels. It stays below 92 x 65,535, inside 24 bits, because a bin
-collects at most the length of its ray through the tile.
+tile's voxels. A bin takes at most one share of each voxel, and a share is
+at most v, so the sum stays below 4,096 x 2^16 = 2^28 for any geometry and
+is kept in 28 bits. Short vectors come close to that bound, because they
+gather several voxels of a row into one bin. At C = S = 0 every voxel of a
+tile splits between bins 143 and 144 with f = 128, and bin 143 of a tile
+full of 65,535 collects 4,096 x 32,768 = 2^27.
 
 Residual. For lane l and bin b, the slice sum is the sum of the eight tile
-partial sums (27 bits). With the measured sample m and the ray-length
-reciprocal q, both 16 bits unsigned,
+partial sums, below 2^31 (31 bits unsigned). With the measured sample m and
+the ray-length reciprocal q, both 16 bits unsigned,
 
-    D = 256 m - (slice sum)                      (28 bits signed)
+    D = 256 m - (slice sum)                      (32 bits signed)
     r = sat16( floor( (D q + 2^15) / 2^16 ) )
 
 where sat16 clamps to -32,768 and 32,767. The sample is in units of 256
@@ -286,9 +290,9 @@ Cycle numbers are those of the tile's input registers.
    * - ``res_rd``, ``res_bin[8:0]``, ``res_group[1:0]``
      - in
      - residual-phase read, cycle 0 of the round trip
-   * - ``psum[95:0]``
+   * - ``psum[111:0]``
      - out
-     - [24i+23:24i] for lane 4g + i, valid in cycle 2
+     - [28i+27:28i] for lane 4g + i, valid in cycle 2
    * - ``res_valid``, ``res_data[63:0]``
      - in
      - [16i+15:16i] for lane 4g + i, in cycle 10 of the read it answers
@@ -335,7 +339,7 @@ address to read data, bank select included.
      - one per lane
      - LANES x fakeregfile_128x64
      - one read and one write port, 64-bit word with write mask; the
-       partial sum in [23:0], the residual in [15:0] once written
+       partial sum in [27:0], the residual in [15:0] once written
 
 The original architecture used one fakeram_256x128 for each image bank and
 each reciprocal buffer. Each becomes two fakeram_256x64 that share address
