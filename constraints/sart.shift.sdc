@@ -69,11 +69,16 @@ for {set chain 0} {$chain < 36} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
-set clk_scan_in [get_ports [concat $clk_scan_in scan_en test_mode]]
+set clk_scan_in [get_ports [concat $clk_scan_in test_mode]]
 set clk_scan_out [get_ports $clk_scan_out]
 
 set_input_delay {*}$outside -max [expr {$clk_period / 2}] $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
+
+# The tester changes scan_en at the start of its cycle. scan_en reaches every scan_out port through
+# its AND gate in the same cycle, so it keeps 2 ns outside and leaves the rest to that path.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max [expr {$clk_period / 2}] $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 set_input_delay {*}$apb_outside -max [expr {$pclk_period / 2}] [get_ports {scan_in[36]}]

@@ -89,8 +89,9 @@ reason = "the top's own chains are stitched after placement"
 
 # PORT BUDGETS
 # Scan ports have no functional timing of their own. In func they keep a
-# quarter of the cycle on each side, and in shift every port gets half of
-# the 10 ns tester cycle.
+# quarter of the cycle on each side. In shift every port gets half of the
+# 10 ns tester cycle, except scan_en, which the tester changes at the start
+# of its cycle and which reaches scan_out through the output gates.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -100,8 +101,13 @@ output_ns = [0.0, 0.227]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 2.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ingest_*", "image_ready", "apb_*", "scan_in*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 
 # FAULTS
 [[fault]]
