@@ -72,7 +72,10 @@
       "+test=reset_sweep +seed=6",
       "+test=extremes +seed=7",
       "+test=framing +seed=8",
-      "+test=full_scale +seed=9"
+      "+test=full_scale +seed=9",
+      "+test=short_geometry +seed=10",
+      "+test=status_reset +seed=11",
+      "+test=config_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

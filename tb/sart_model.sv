@@ -252,6 +252,8 @@ package sart_model;
     int falling_voxels;
     int max_slice_sum;
     int partial_peak [MAX_LANES];
+    int subset_partial_peak [$];                       // largest tile partial sum of each subset
+    int subset_slice_peak [$];
 
     function new(int lanes);
       this.lanes = lanes;
@@ -262,6 +264,8 @@ package sart_model;
     function void start(int relax);
       this.relax = relax;
       subsets_done = 0;
+      subset_partial_peak.delete();
+      subset_slice_peak.delete();
       foreach (tiles[t])
         tiles[t].clear_image();
       foreach (buffer_state[i])
@@ -323,12 +327,19 @@ package sart_model;
       buffer_state[buffer] = BUFFER_FULL;
     endfunction
 
+    // Slice sums reach 2^31 - 2^15 at most, so they are added in longint and checked against 31 bits
+    // before they are stored as int. A wrap then stops the model instead of passing silently.
     function void forward();
       raster_t image;
       lane_bins_t partial;
+      longint total [MAX_LANES][BINS];
+      int subset_partial;
+      int subset_slice;
       raster(image);
-      foreach (slice_sum[l, b])
-        slice_sum[l][b] = 0;
+      foreach (total[l, b])
+        total[l][b] = 0;
+      subset_partial = 0;
+      subset_slice = 0;
 
       // Tile partial sums, then the spine's sum of all tiles
       /* verilator unroll_disable */
@@ -341,13 +352,24 @@ package sart_model;
               $fatal(1, "model: tile %0d lane %0d bin %0d partial sum %0d exceeds 28 bits", t, l, b, partial[l][b]);
             if (partial[l][b] > partial_peak[l])
               partial_peak[l] = partial[l][b];
-            slice_sum[l][b] += partial[l][b];
+            if (partial[l][b] > subset_partial)
+              subset_partial = partial[l][b];
+            total[l][b] += partial[l][b];
           end
       end
-      for (int l = 0; l < lanes; l++)
-        for (int b = 0; b < BINS; b++)
-          if (slice_sum[l][b] > max_slice_sum)
-            max_slice_sum = slice_sum[l][b];
+
+      // Slice sums
+      foreach (slice_sum[l, b]) begin
+        if (total[l][b] >= longint'(1) << 31)
+          $fatal(1, "model: lane %0d bin %0d slice sum %0d exceeds 31 bits", l, b, total[l][b]);
+        slice_sum[l][b] = int'(total[l][b]);
+        if (slice_sum[l][b] > max_slice_sum)
+          max_slice_sum = slice_sum[l][b];
+        if (slice_sum[l][b] > subset_slice)
+          subset_slice = slice_sum[l][b];
+      end
+      subset_partial_peak.push_back(subset_partial);
+      subset_slice_peak.push_back(subset_slice);
     endfunction
 
     function void compute_residuals(const ref lane_bins_t sample, const ref lane_bins_t ray_reciprocal);

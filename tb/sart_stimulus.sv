@@ -16,9 +16,11 @@ package sart_stimulus;
     bit mismatch;
   } beat_t;
 
-  typedef enum int {GEOMETRY_SPREAD, GEOMETRY_RANDOM, GEOMETRY_EXTREMES, GEOMETRY_DIAGONAL} geometry_mode_e;
-  typedef enum int {SAMPLES_PHANTOM, SAMPLES_TRACK, SAMPLES_FULL_SCALE} sample_mode_e;
-  typedef enum int {RECIPROCALS_REALISTIC, RECIPROCALS_RANDOM, RECIPROCALS_STRONG} reciprocal_mode_e;
+  typedef enum int {GEOMETRY_SPREAD, GEOMETRY_RANDOM, GEOMETRY_EXTREMES, GEOMETRY_DIAGONAL, GEOMETRY_SHORT_LANE}
+    geometry_mode_e;
+  typedef enum int {SAMPLES_PHANTOM, SAMPLES_TRACK, SAMPLES_FULL_SCALE, SAMPLES_FULL_THEN_ZERO} sample_mode_e;
+  typedef enum int {RECIPROCALS_REALISTIC, RECIPROCALS_RANDOM, RECIPROCALS_STRONG, RECIPROCALS_FULL_THEN_QUARTER}
+    reciprocal_mode_e;
 
   localparam int MAX_SUBSETS = 4;
 
@@ -51,6 +53,10 @@ package sart_stimulus;
     beat_t stream [$];
     raster_t phantom;
     int angle_offset;
+
+    // Lane 0 of the second subset in the short-geometry run
+    int short_cosine;
+    int short_sine;
 
     // Directed cases of the extremes run
     int falling_x [$];
@@ -174,6 +180,11 @@ package sart_stimulus;
           sine[k][l] = int'($urandom_range(65535, 0));
           continue;
         end
+        if (geometry_mode == GEOMETRY_SHORT_LANE) begin
+          cosine[k][l] = k == 1 && l == 0 ? short_cosine : 16384;
+          sine[k][l] = k == 1 && l == 0 ? short_sine : 0;
+          continue;
+        end
         case (geometry_mode)
           GEOMETRY_SPREAD:
             degrees = 180.0 * (l * subsets + k % subsets) / (lanes * subsets) + angle_offset / 10.0;
@@ -286,6 +297,9 @@ package sart_stimulus;
           end else if (sample_mode == SAMPLES_FULL_SCALE && k == 0) begin
             m = VOXEL_MAX;
             q = VOXEL_MAX;
+          end else if (sample_mode == SAMPLES_FULL_THEN_ZERO) begin
+            m = k == 0 ? VOXEL_MAX : 0;
+            q = k == 0 ? VOXEL_MAX : 256;
           end else if (sample_mode == SAMPLES_PHANTOM) begin
             m = (phantom_sum[l][b] + 128) >>> 8;
             m = m > 65535 ? 65535 : m;
@@ -310,6 +324,7 @@ package sart_stimulus;
         case (reciprocal_mode)
           RECIPROCALS_REALISTIC: reciprocal[k][i] = (256 + lanes / 2) / lanes + random_range(-3, 3);
           RECIPROCALS_RANDOM: reciprocal[k][i] = random_range(0, 255);
+          RECIPROCALS_FULL_THEN_QUARTER: reciprocal[k][i] = k == 0 ? 255 : 64;
           default: reciprocal[k][i] = random_range(128, 255);
         endcase
       if (geometry_mode == GEOMETRY_EXTREMES)

@@ -1115,6 +1115,167 @@ module sart_tb;
     await_done(1'b1);
   endtask
 
+  // STATUS THROUGH A CLK RESET
+
+  // STATUS is read back to back from the edge before the fall of rst_n, and the fall is moved
+  // across one pclk period, so that some read is decoded in the first pclk cycle that sees the reset.
+  task automatic test_status_reset();
+    localparam int PHASES = 20;
+    localparam int READS = 12;
+    bit [31:0] value;
+    bit error;
+    int waits;
+    int in_reset;
+    int total_in_reset;
+    total_in_reset = 0;
+    /* verilator unroll_disable */
+    for (int phase = 0; phase < PHASES; phase++) begin
+      real offset_ns;
+      offset_ns = phase * 10.0 / PHASES;
+
+      // A run waiting for its header
+      start_run();
+      await_busy(1'b1, pclk_edges, "after START");
+      expect_register(STATUS_ADDRESS, 32'h1, "STATUS before rst_n");
+
+      // Reads every two pclk cycles through a reset of the minimum length
+      in_reset = 0;
+      @(posedge pclk);
+      fork
+        /* verilator unroll_disable */
+        for (int n = 0; n < READS; n++) begin
+          apb_phases(1'b0, STATUS_ADDRESS, 0, value, error, waits);
+          if (error || waits != 0)
+            fail($sformatf("STATUS read %0d at phase %0d: PSLVERR %0d after %0d wait cycles", n, phase, error, waits));
+          if (value[0] && value[2])
+            fail($sformatf("STATUS read %0d at phase %0d (rst_n %0.1f ns after the pclk edge) reads 0x%08x, BUSY with CLK_RESET",
+                           n, phase, offset_ns, value));
+          if (value[31:3] != 0 || value[1])
+            fail($sformatf("STATUS read %0d at phase %0d reads 0x%08x", n, phase, value));
+          in_reset += value[2];
+        end
+        begin
+          #(offset_ns);
+          pulse_clk_reset(1'b1);
+        end
+      join
+      if (in_reset == 0)
+        fail($sformatf("no STATUS read at phase %0d showed CLK_RESET", phase));
+      total_in_reset += in_reset;
+      await_busy(1'b0, pclk_edges, $sformatf("after rst_n at phase %0d", phase));
+    end
+    $display("status_reset: %0d phases, %0d of %0d reads with CLK_RESET, none with BUSY", PHASES, total_in_reset,
+             PHASES * READS);
+  endtask
+
+  // RST_N ACROSS A CONFIGURATION WRITE
+
+  task automatic await_status(bit [31:0] expected, string what);
+    int unsigned since;
+    bit [31:0] value;
+    since = pclk_edges;
+    forever begin
+      read_register(STATUS_ADDRESS, value);
+      if (value == expected)
+        break;
+      if (pclk_edges - since > STATUS_LATENCY) begin
+        fail($sformatf("STATUS reads 0x%08x %s, expected 0x%08x", value, what, expected));
+        break;
+      end
+    end
+  endtask
+
+  // The fall of rst_n is moved in steps shorter than a clk period from the setup phase of a RELAX
+  // write to three pclk cycles after its answer. Before each write a header with other counts sets
+  // FRAME_ERROR, so that the status after the reset differs from the one before it.
+  task automatic test_config_reset();
+    localparam real STEP_NS = 0.85;
+    bit [31:0] value;
+    bit [31:0] cycles_before;
+    bit [31:0] status_after;
+    bit [31:0] cycles_after;
+    bit [7:0] relax;
+    bit [7:0] written;
+    bit error;
+    int waits;
+    int points;
+    int refused;
+    int cleared;
+    int unsigned released;
+
+    // A completed subset, so that CYCLES holds a count at the first point
+    default_stimulus();
+    prepare(1, 1, 8'h80);
+    reconstruct(1'b1);
+
+    // Length of an undisturbed write
+    relax = 8'h80 ^ 8'h5A;
+    expect_command_accepted(RELAX_ADDRESS, relax, "RELAX write");
+    apb_access(1'b1, RELAX_ADDRESS, relax ^ 8'h0F, value, error, waits);
+    if (error || waits == 0)
+      fail($sformatf("RELAX write: PSLVERR %0d after %0d wait cycles", error, waits));
+    relax ^= 8'h0F;
+    points = $rtoi((waits + 5) * 10.0 / STEP_NS) + 1;
+
+    refused = 0;
+    cleared = 0;
+    /* verilator unroll_disable */
+    for (int point = 0; point < points; point++) begin
+      real offset_ns;
+      offset_ns = point * STEP_NS;
+
+      // FRAME_ERROR with the count of the last subset
+      clear_counters();
+      start_run();
+      push_beat(plan.header_beat(2, 1, 1'b1));
+      await_status(32'h2, "after a header with other counts");
+      read_register(CYCLES_ADDRESS, cycles_before);
+
+      // The write meets the reset
+      written = relax + 8'(random_range(1, 255));
+      @(posedge pclk);
+      fork
+        apb_phases(1'b1, RELAX_ADDRESS, written, value, error, waits);
+        begin
+          #(offset_ns);
+          pulse_clk_reset(1'b1);
+        end
+      join
+      released = pclk_edges;
+      refused += error;
+
+      // Answer against the register
+      await_busy(1'b0, released, $sformatf("after rst_n %0.2f ns into a RELAX write", offset_ns));
+      read_register(RELAX_ADDRESS, value);
+      if (error && value != relax)
+        fail($sformatf("RELAX write with rst_n %0.2f ns into it: PSLVERR, but RELAX reads 0x%02x, not the old 0x%02x",
+                       offset_ns, value, relax));
+      if (!error && value != written)
+        fail($sformatf("RELAX write with rst_n %0.2f ns into it: OKAY, but RELAX reads 0x%02x, not the written 0x%02x",
+                       offset_ns, value, written));
+      if (!error)
+        relax = written;
+
+      // FRAME_ERROR and CYCLES both from the status before the reset, or both from the cleared one
+      while (pclk_edges - released < STATUS_LATENCY)
+        @(posedge pclk);
+      read_register(STATUS_ADDRESS, status_after);
+      read_register(CYCLES_ADDRESS, cycles_after);
+      expect_register(STATUS_ADDRESS, status_after, "STATUS read again after CYCLES");
+      if (status_after[0] || status_after[2])
+        fail($sformatf("STATUS reads 0x%08x after rst_n", status_after));
+      if (status_after[1] == 1'b0 && cycles_after == 0)
+        cleared++;
+      else if (!(status_after[1] == 1'b1 && cycles_after == cycles_before))
+        fail($sformatf("FRAME_ERROR %0d with CYCLES %0d after rst_n %0.2f ns into a RELAX write, 1 and %0d before it",
+                       status_after[1], cycles_after, offset_ns, cycles_before));
+    end
+    $display("config_reset: %0d points %0.2f ns apart, %0d writes refused, %0d accepted, status cleared after %0d resets",
+             points, STEP_NS, refused, points - refused, cleared);
+    if (refused == 0 || refused == points)
+      fail("the sweep did not cross the end of the handshake");
+  endtask
+
   // ANGLES AND ARITHMETIC EXTREMES
 
   task automatic test_extremes();
@@ -1162,6 +1323,43 @@ module sart_tb;
     end
     configure(2, 1, 8'hFF);
     reconstruct(1'b1);
+  endtask
+
+  // SHORT GEOMETRY VECTORS
+
+  // Subset 0 drives every voxel to 65,535. In subset 1 lane 0 has a short vector, so that a tile bin
+  // collects several voxels of every row and the tile partial sums pass 2^24.
+  task automatic short_geometry_run(int cosine, int sine, int partial_floor, int slice_floor);
+    int partial_peak;
+    int slice_peak;
+    plan.short_cosine = cosine;
+    plan.short_sine = sine;
+    prepare(2, 1, 8'hFF);
+    partial_peak = plan.model.subset_partial_peak[1];
+    slice_peak = plan.model.subset_slice_peak[1];
+    $display("model: lane 0 at (%0d, %0d), largest tile partial sum %0d, largest slice sum %0d in subset 1", cosine,
+             sine, partial_peak, slice_peak);
+    if (partial_peak < partial_floor)
+      fail($sformatf("largest tile partial sum %0d of subset 1, below %0d", partial_peak, partial_floor));
+    if (slice_peak < slice_floor)
+      fail($sformatf("largest slice sum %0d of subset 1, below %0d", slice_peak, slice_floor));
+
+    // Worked by hand: lanes 1 to 5 give -32,767 and lane 0 gives -32,768, so every voxel of the
+    // row falls from 65,535 by 48,959
+    if (expected_image[5] != {8{16'h40C0}})
+      fail($sformatf("model: row 0, columns 40 to 47 are 0x%032x, expected 0x40c0 in every voxel", expected_image[5]));
+    reconstruct(1'b1);
+  endtask
+
+  task automatic test_short_geometry();
+    plan.geometry_mode = GEOMETRY_SHORT_LANE;
+    plan.sample_mode = SAMPLES_FULL_THEN_ZERO;
+    plan.reciprocal_mode = RECIPROCALS_FULL_THEN_QUARTER;
+    configure(2, 1, 8'hFF);
+
+    // Length 0.3, and then length 0, where every voxel of a tile lands in bins 143 and 144
+    short_geometry_run(4057, 2775, (1 << 24) + 1, 0);
+    short_geometry_run(0, 0, 1 << 26, 1 << 29);
   endtask
 
   // STREAM FRAMING
@@ -1252,6 +1450,9 @@ module sart_tb;
       "extremes": return 12;
       "framing": return 7;
       "full_scale": return 8;
+      "short_geometry": return 16;
+      "status_reset": return 4;
+      "config_reset": return 28;
       default: return 4;
     endcase
   endfunction
@@ -1352,6 +1553,9 @@ module sart_tb;
       "extremes": test_extremes();
       "framing": test_framing();
       "full_scale": test_full_scale();
+      "short_geometry": test_short_geometry();
+      "status_reset": test_status_reset();
+      "config_reset": test_config_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (50)
