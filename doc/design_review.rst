@@ -12,7 +12,9 @@ from the tree, scan output gates), and cases 34 to 36 from a review of its
 revision for r18 (the east port branch aimed by its latest register, the
 east column's sum registers clocked one stage later), each by a reviewer
 with only the requirements and the plan. Case 39 comes from the boundary
-correlation of r19 and the tile's own timing, not from a reviewer. Each row gives the failing case, its
+correlation of r19 and the tile's own timing, not from a reviewer. Cases
+40 to 43 come from faults found in the finished design by bench cases
+worked from the interface note and the plan, after r21. Each row gives the failing case, its
 severity, the fix now in the plan or the interface note, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs in the
 design file.
@@ -397,3 +399,46 @@ design file.
        these views: setup within 0.4 ps, but one tile output's hold path
        23.4 ps better through the fast view (``img_data[77]``) and three
        tile clock pins at up to 58.2 ps at SS, both open
+   * - 40
+     - A tile's partial sum of one ray was kept in 24 bits on the plan's
+       bound of the ray's length through the tile. A lane at (C, S) =
+       (4057, 2775), legal at length 0.3, over an image of 65,535 gives a
+       tile sum of 16,939,005, and at C = S = 0 a tile's bin collects
+       4,096 x 32,768 = 2^27 and the slice sum 2^30. The 24-bit sums
+       wrapped, and the image was wrong from beat 5 on.
+     - high
+     - A bin takes at most one share of each voxel, so the tile sum is kept
+       in 28 bits, the slice sum in 31 and D in 32 bits signed (plan,
+       section Arithmetic), through the ray banks, the tile port, the spine
+       and the residual unit.
+     - bench ``test=short_geometry`` (both vectors, bit exact; it fails on
+       the 24-bit sums at beat 5)
+   * - 41
+     - STATUS.BUSY was built from a register that the synchronized clk
+       reset clears one pclk edge after CLK_RESET reads 1, so a read in
+       that cycle returned 0x5.
+     - low
+     - BUSY reads 0 whenever CLK_RESET is 1.
+     - bench ``test=status_reset`` (20 phases of the reset against pclk;
+       it fails on the earlier RTL)
+   * - 42
+     - A clk reset cleared the command's acknowledge, its accepted flag
+       and the START toggle while the pclk side could still see the
+       acknowledge high, and the accepted flag feeds six pclk flops, so a
+       configuration write could end OKAY without its register changing.
+       The status word was cleared the same way under a request that the
+       pclk side could still see.
+     - medium
+     - The acknowledge and the answer change only when a request is taken
+       and the status word only with a new request, and a clk reset
+       clears neither (crossing entry in the sign-off configuration).
+     - bench ``test=config_reset`` (106 points across a RELAX write). The
+       race lies in the capture aperture, which a zero-delay bench cannot
+       show, so the test passes on the earlier RTL as well.
+   * - 43
+     - Both shift SDCs held scan_en at 1, so no signed-off mode timed a
+       path from it, although it reaches every scan flop and clock gate.
+     - medium
+     - scan_en is free in shift, with 2 ns outside at the top, where it
+       reaches scan_out through the output gates.
+     - sign-off timing in shift at both levels
