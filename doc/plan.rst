@@ -646,6 +646,12 @@ once a flop. The last flop of a chain has no reset, so at the top each
 output then reads 0 outside shift, as the RTL's tie-off does, and is known
 from the first cycle after reset.
 
+The shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that
+its change between shift and capture is timed at the tester's clock into
+every scan flop and clock gate. At the top ``scan_en`` keeps 2 ns of the
+10 ns cycle outside, because it reaches each ``scan_out`` through the AND
+gate in the same cycle. Every other port keeps half the cycle.
+
 .. list-table:: Scan chains
    :header-rows: 1
 
