@@ -650,7 +650,8 @@ The shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so that
 its change between shift and capture is timed at the tester's clock into
 every scan flop and clock gate. At the top ``scan_en`` keeps 2 ns of the
 10 ns cycle outside, because it reaches each ``scan_out`` through the AND
-gate in the same cycle. Every other port keeps half the cycle.
+gate in the same cycle. The top's other ports keep half the cycle, and the
+tile's ports 6 ns, as in the functional mode's 60 %.
 
 .. list-table:: Scan chains
    :header-rows: 1
