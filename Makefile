@@ -121,10 +121,20 @@ $(TILE_STAMPS)_5_route.sha256: $(TILE_STAMPS)_4_cts.sha256
 $(TILE)/5_route.odb: $(TILE_STAMPS)_5_route.sha256 | $(TILE)/4_cts.odb
 	$(call orfs,sart_tile) do-route
 
-$(TILE_STAMPS)_6_final.sha256: $(TILE_STAMPS)_5_route.sha256
+# The finished tile's drivers of pins within TILE_SLEW_MARGIN % of the slew limit get faster threshold
+# voltages on its own extraction (flow/sart_tile/slew_swap.tcl), which rewrites the final database,
+# DEF and netlist in place and lists the swapped cells in 6_final.swaps.
+TILE_SLEW_MARGIN := 5
+
+$(TILE_STAMPS)_6_final.sha256: private STAMP_SETTINGS = slew $(TILE_SLEW_MARGIN)
+$(TILE_STAMPS)_6_final.sha256: $(TILE_STAMPS)_5_route.sha256 flow/sart_tile/slew_swap.tcl
 
 $(TILE)/6_final.odb: $(TILE_STAMPS)_6_final.sha256 | $(TILE)/5_route.odb
+	rm -f $(TILE)/6_final.swaps
 	$(call orfs,sart_tile) do-finish
+	$(call orfs,sart_tile) RUN_SCRIPT=$(CURDIR)/flow/sart_tile/slew_swap.tcl RUN_LOG_NAME_STEM=6_2_slew_swap \
+	  ECO_SLEW_MARGIN=$(TILE_SLEW_MARGIN) run
+	test -f $(TILE)/6_final.swaps
 
 $(TILE_STAMPS)_6_final_gds.sha256: $(TILE_STAMPS)_6_final.sha256
 
