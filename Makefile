@@ -288,7 +288,7 @@ floorplan-figures-case:
 	  MAX_ROUTING_LAYER=$(call orfs_var,sart_tile,MAX_ROUTING_LAYER) \
 	  MACRO_ROWS_HALO_X=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_X) \
 	  MACRO_ROWS_HALO_Y=$(call orfs_var,sart_tile,MACRO_ROWS_HALO_Y) \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan_tile.tcl,$(CHECKS_DIR)/floorplan_chain_case.log,^FAIL 4067 scan flops)
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan_tile.tcl,$(CHECKS_DIR)/floorplan_chain_case.log,^FAIL [0-9]* scan flops on 3 own chains)
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics as the sign-off runs leave them, so both runs come first.
