@@ -167,10 +167,13 @@ pessimistic: up to 18.3 ps in setup, taken at the 80 ps limit, and 4.9 ps
 in hold (run r20). With the slower edge the tile's port registers read a
 mean insertion of 278.5 ps at SS, 214.5 ps at TT and 177.7 ps at FF in
 these views, against the table's r18 figures, at which r20's top was
-still aimed. On r21's routed top the tree drove three tile clock pins at
-up to 58.2 ps at SS, above the slow view's 56.0 ps, and the fast view read
-one hold path (``img_data[77]`` of ``u_tile[0]``) 23.4 ps better than flat
-timing, with the other 39 within 0.4 ps. This is an open item.
+still aimed. On the routed tops of r21 and r22 the tree drove three tile
+clock pins at up to 58.2 and 59.3 ps at SS, above the slow view's 56.0 ps.
+On r21's the fast view read one hold path (``img_data[77]`` of
+``u_tile[0]``) 23.4 ps better than flat timing, with the other 39 within
+0.4 ps, and on r22's flat timing reads three tile image outputs at -5.1 to
+-2.8 ps of hold that sign-off through the view passes. These are open
+items.
 
 Port budgets
 ------------

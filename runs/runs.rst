@@ -340,3 +340,23 @@ on its typical-only Liberty and is an estimate.
      - 0
      - 0
      - SIGNOFF PASS (30 passed), run with ``--out`` outside make; worst slew 313.2 ps; flat timing and own checks not run on it
+   * - r22
+     - tile
+     - clean clone, empty build folder, built at 46f7c49 and finished at a1add1f (same tile inputs but the finish stage), 8 threads
+     - synthesis to GDS with the slew swaps in the finish stage, views, sign-off with ``--record``, own checks
+     - +26.1 (sign-off)
+     - 0
+     - +2.6 ps at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS (28 passed) after one threshold voltage swap (321.6 to 286.8 ps); SIGNOFF FAIL on that pin before it
+   * - r22
+     - top, three ECO rounds
+     - same build folder, ``make signoff SIGNOFF_FLAGS=--record`` at a1add1f, 12 threads, first top with the wider sums
+     - synthesis to GDS, three ECO rounds (no swap in the third), sign-off, flat timing and boundary correlation by hand
+     - +10.7 (sign-off)
+     - 0
+     - -3.5 ps at FF (sign-off), 1 endpoint
+     - 0
+     - not ended
+     - SIGNOFF FAIL (slack: one scan hold path at FF); flat timing +10.4 ps setup, -5.1 ps hold on 4 endpoints; tile clock pins up to 59.3 ps at SS

@@ -9,54 +9,34 @@ and APB registers along a horizontal spine, and eight copies of the hardened
 partition `sart_tile` (one 64 x 64-voxel tile each, six view lanes, 14 SRAMs)
 stand in two rows beside it.
 
-![Routed top from its merged GDS: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_gds.png)
+![Routed top of run r22 from its merged GDS: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_gds.png)
 
-Release 1.0 is **not signed off** at the top. It is the layout of run r18,
-the first `make signoff` run as one command, from a clean clone of commit
-ff2e6b5 with an empty build folder. The partition `sart_tile` gives SIGNOFF
-PASS there, with its three planted faults caught. The top `sart` passes DRC,
-LVS, routing, grid, IR, parasitics, power, port skew, hold at every corner,
-the logic and function checks and its two planted faults, and misses two
-targets by small margins: setup at SS by 14.2 ps on one endpoint (a
-broadcast register into the east column of tiles), and the slew limit on two
-pins by up to 4.5 ps. Sign-off on the top in that run ended SIGNOFF FAIL,
-because the pending list that it read still held r17's port skew row, under
-which nothing failed any more. A second full run on the same layout with the
-list renewed gave SIGNOFF OPEN (28 passed; open: slack, electrical). Every
-miss stands in `signoff/pending` with its figure and cause.
+Main is the design of run r22. It carries three RTL repairs and a
+constraint change made after release 1.0, each from a bench case worked
+from the interface note and the plan (design review, cases 40 to 43). The
+tile partial sums, the slice sums and the residual's difference are 28, 31
+and 32 bits, since a short legal geometry vector wrapped the 24-bit tile
+sums and gave a wrong image. STATUS.BUSY reads 0 while CLK_RESET is 1. The
+command's answer and the status word are held through a clk reset until
+the pclk side has ended the handshake. ``scan_en`` is free in the shift
+mode, which now times its setup and hold at both levels. The tile's finish
+stage also gives drivers of pins within 5 % of the slew limit a faster
+threshold voltage, for one scan connection that the new tile routed at
+321.6 ps.
 
-Since the release, main carries one RTL change with its reason from r18's
-sign-off: the decoder keeps one copy of its configuration and reciprocal
-repeaters for each tile column. Run r19 built the top again with it (the
-tile is r18's layout, with equal stage stamps). Run r20 added a second ECO
-round on r19's top, which repairs on the first round's extracted
-parasitics and routes every net again on its kept guides, and rewrote the
-tile's timing views at the clock-pin edge that the top delivers. On that
-layout sign-off gives **SIGNOFF PASS at both levels** (tile 28 passed, top
-29 passed), flat timing passes (setup +1.4 ps at SS, hold +2.3 ps at
-FF) and the tile views read within 0.3 ps (setup) and 1.4 ps (hold) of
-flat timing at the tile boundary. `signoff run --release` passes at both
-levels on that layout too (tile 29, top 30 passed). r20 ran in r19's build folder, not from
-an empty one, and its top was built and repaired on the earlier tile views:
-at main, `make signoff` rebuilds the top from synthesis on the new views.
+Run r22 is the layout of this design, from a clean clone with an empty
+build folder (record in runs/). The tile gives SIGNOFF PASS (28 passed),
+with setup +26.1 ps at SS and hold +2.6 ps at FF. The top gives SIGNOFF
+FAIL on one scan hold path at FF (-3.5 ps, one endpoint), with setup
++10.7 ps at SS, and every other check that had ended when the run was
+recorded passed (its DRC had not ended). Flat timing reads hold at FF
+-5.1 ps on three of the tiles' image outputs and on that scan path, which
+sign-off passes through the fast tile view, and the top's tree drives
+three tile clock pins above the slow view's edge. The design is **not
+signed off**, and each miss stands in `signoff/pending`.
 
-Run r21 is that clean run: `make signoff` from a clean clone of 69113e8
-with an empty build folder, the first top built and repaired on the new
-views. The tile gives SIGNOFF PASS (28 passed). The top passes every check
-but one: SIGNOFF FAIL (28 passed; failed: electrical), for one pin at
-320.8 ps against the 320 ps slew limit. Its setup is +10.8 ps at SS and its
-hold +0.7 ps at FF, and flat timing passes (setup +18.3 ps, hold +0.7 ps).
-Every own check passes except the two mutant survivor checks and the
-boundary correlation, where the fast tile view reads one tile output's
-hold path 23.4 ps better than flat timing (+20.7 ps flat). Main adds a
-third ECO round that gives the drivers of pins near the slew limit a
-faster threshold voltage without moving a cell or a wire. Run on r21's
-database by its make commands and signed off there, it gives SIGNOFF PASS (30 passed), with the worst slew at 313.2 ps and
-the slack unchanged. That pair is not one command: the clean `make signoff` at main, with the third
-round in the flow, has not been made, so release 1.0 stays r18's layout.
-
-The RTL is frozen at commit 504ccb0. A later RTL change needs a reason from
-a report, a review or a failing test.
+Release 1.0 (tag `v1.0`, run r18) predates these repairs: its tile sums
+wrap on short geometry vectors, and it is not signed off at the top.
 
 ## Release 1.0
 
@@ -75,37 +55,34 @@ standing open.
 
 ## Targets and results
 
-Figures are from the `signoff` runs of r18 on the layouts that `make
-signoff` built at commit ff2e6b5 (the release), unless another run is named;
-r21's figures come from the clean `make signoff` run at 69113e8 and, where
-named, from the third ECO round that main adds, signed off on r21's
-database. Every figure through an SRAM rests on its typical-only Liberty
-and is an estimate.
+Figures are from run r22 on the layouts that `make signoff` built at
+a1add1f, unless another run is named. Every figure through an SRAM rests on
+its typical-only Liberty and is an estimate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r18 |
-| Image exact against the reference model | bit exact | every bench run passes on the RTL and on both netlists (gatesim) | r18 |
-| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r18 |
-| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +20.0 ps | r21 (equal in r18) |
-| Tile hold at SS, TT and FF | slack at least 0 | +6.4 ps (FF, at a reciprocal input); +15.8 ps between the tile's own registers | r21; the internal figure from OpenSTA on r17's identical tile |
-| Top setup at SS | slack at least 0 | +10.8 ps (the sequencer's residual bin into `u_tile[7]`), equal after the third ECO round; the release: -14.2 ps, 1 endpoint | r21; r18 |
-| Top hold at SS, TT and FF | slack at least 0 | +0.7 ps (FF, `ingest_valid`), +10.3 ps (TT), +29.7 ps (SS), equal after the third ECO round; the release: +0.3 ps at FF | r21; r18 |
-| Top slew, capacitance | within the limits | 0 pins over after the third ECO round (worst 313.2 ps); after the second round 1 pin at 320.8 ps; the release: 2 slew pins | r21; r18 |
+| Subset length | at most 9,200 cycles | 9,008 cycles, image latency 18,284 cycles, equal to the reference model | bench `test=workload`, r22 |
+| Image exact against the reference model | bit exact | every bench run passes on the RTL and on both netlists (gatesim), short geometry vectors included | r22 |
+| Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r22 |
+| Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +26.1 ps | r22 |
+| Tile hold at SS, TT and FF | slack at least 0 | +2.6 ps (FF, at the reciprocal input `recip_data[73]`), +10.1 ps (TT), +25.2 ps (SS) | r22 |
+| Top setup at SS | slack at least 0 | +10.7 ps (`u_tile[7]/psum[32]` into a spine sum register) | r22 |
+| Top hold at SS, TT and FF | slack at least 0 | -3.5 ps at FF on one scan connection, a miss; +9.3 ps (TT), +26.9 ps (SS) | r22 |
+| Top slew, capacitance | within the limits | 0 pins over | r22 |
 | Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed, every port register within 45.5 ps of the mean clock arrival (east branch latest +10.7 ps at SS, +25.6 ps at FF; west branch earliest -30.2 ps at SS) | r18 |
-| Partition utilization | 54 % | 54.5 % placed, 57.4 % routed with the clock tree and hold buffers | r09, r18 |
+| Partition utilization | 54 % | 54.5 % placed (r09), 57.4 % routed with the clock tree and hold buffers | r22 |
 | Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1, 209,467 um2 of at most 210,000), tile 131.004 x 158.22 um (20,727 um2 of at most 20,800), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r18 |
-| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r18 |
-| SLVT share | at most 28 % | tile 8.2 %, top 11.7 %, block 8.65 % after the second ECO round, to which the third adds 7 SLVT cells (release: top 10.6 %, block 8.5 %) | `make slvt-share`, r21 |
-| Static IR drop | 0.6 % tile, 1.9 % top | 0.45 % tile; 0.84 % top | r18 |
-| Power | estimate 0.6 W | 869.4 mW, the eight tiles counted at the 107.8 mW of their own run (mostly SRAM Liberty power) | r21 |
+| Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r22 |
+| SLVT share | at most 28 % | top 13.6 %, block 8.67 % | `make slvt-share`, r22 |
+| Static IR drop | 0.6 % tile, 1.9 % top | 0.44 % tile (r22); 0.84 % top (r18), and sign-off's IR check passes on r22's top | r18, r22 |
+| Power | estimate 0.6 W | tile 107.8 mW (r22, mostly SRAM Liberty power); 869.4 mW in all (r21) | r21, r22 |
 | Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r18 |
 | SRAMs | 128 planned at eight lanes | 112 (14 a tile at six lanes) | r02 |
-| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; the top's scan outputs read 0 outside shift | `make scan-shift-tile scan-shift-top`, r18 |
-| Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r18 |
-| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels (tile 28 of 30 and 18 of 20, top 28 of 30 and 19 of 20) | r18, CI |
-| Flat timing across both levels | slack at least 0 | func setup +18.3 ps at SS, func hold +0.7 ps at FF, shift hold +0.7 ps at FF, shift setup passes, on the second ECO round's layout; the release: func setup -15.6 ps at SS (4 endpoints) | `make flat-timing`, r21; r18 |
-| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | setup at SS within 0.4 ps; hold at FF at most 0.4 ps better on 39 of 40 paths and 23.4 ps better on one tile output (`u_tile[0]/img_data[77]`, +20.7 ps flat), a miss; tile clock pins up to 58.2 ps at SS against the slow view's 56.0 ps, a miss (release views: 13.4 and 8.5 ps) | `make boundary-correlation`, r21; r18 |
+| Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; `scan_en` timed in shift at both levels | `make scan-shift-tile scan-shift-top`, sign-off, r22 |
+| Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r22 |
+| Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels | r22, CI |
+| Flat timing across both levels | slack at least 0 | func setup +10.4 ps at SS; hold at FF -5.1 ps on 4 endpoints (three tile image outputs and one scan connection), a miss; shift setup +589.5 ps | `make flat-timing`, r22 |
+| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | setup at SS within 0.3 ps; tile clock pins up to 59.3 ps at SS against the slow view's 56.0 ps, a miss (r22); hold at FF 23.4 ps better on one image output, a miss (r21) | `make boundary-correlation`, r21, r22 |
 
 runs/runs.rst holds every run that decided something, with a record of each.
 The hand-off views, the withdrawn views with their replacements and the
@@ -137,9 +114,9 @@ signed off.
 | Command | What it does |
 |---|---|
 | `make platform` | the run-time platform copy without the withdrawn macro |
-| `make tile-final`, `make tile-views` | the partition to GDS, then its abstract, netlist and one Liberty view per corner |
+| `make tile-final`, `make tile-views` | the partition to GDS, with threshold voltage swaps on the drivers of pins near the slew limit in its finish stage, then its abstract, netlist and one Liberty view per corner |
 | `make top-final` | the top to GDS on the tile's views |
-| `make top-eco` | the two rounds of the timing ECO on the routed top (variants `eco` and `eco2`); sign-off reads the second |
+| `make top-eco` | the three rounds of the timing ECO on the routed top (variants `eco`, `eco2` and `eco3`, the last one threshold voltage swaps only); sign-off reads the third |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner (the top's as a setup view and a hold view, each calibrated at the ports against the routed block), netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow setup and hold views to the top's sign-off at its ports |
 | `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; the tile's sign-off and checks run beside the top's flow, the top's checks beside its sign-off. It took 4 h 47 min on this machine with two ECO rounds, the top at 12 threads (run r21), and runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
@@ -185,10 +162,13 @@ clock pins against the views' clock edge) and
 ports). `lane-survivors` holds the three lane mutants that survive the
 bench against the lane with the tile control, and `tile-survivors` the
 tile's three other survivors against two copies of the tile control and
-reciprocal store (each with a `-case` target). Run r21, the clean run:
-every own check passes except `lane-survivors` and `tile-survivors`, which
-fail, each on one mutant that its proof leaves undecided, and `boundary-correlation`, which fails on one tile output's hold path (pending list). The checks
-that read the routed top ran on the second ECO round's layout.
+reciprocal store (each with a `-case` target). Run r22: the tile's checks
+and the top's checks that run beside its sign-off pass, except
+`lane-survivors` and `tile-survivors`, which fail, each on one mutant that
+its proof leaves undecided, and `floorplan-figures-case`, whose broken-chain
+case matched the old tile's flop count (mended in a214f1c and passing when
+run again by hand). `flat-timing` and `boundary-correlation`, run by hand on
+r22's sign-off files, fail (pending list).
 `handoff-compare` was last run in r18.
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
@@ -197,33 +177,27 @@ bug in the design's own hazards, and requires the bench or
 
 ## Open items
 
-- A clean `make signoff` at main. r21's clean run at 69113e8 failed at the
-  top on one slew pin only (320.8 ps of 320). The third ECO round that
-  main adds mends it on r21's database without moving a cell or a wire,
-  and sign-off passes there (run record r21), but the clean run with that
-  round in the flow has not been made, and until it passes the release
-  stays r18.
-- The ingest window. On r21's top hold at FF is +0.7 ps at `ingest_valid`
-  (sign-off and flat timing alike), and the worst ingest data inputs read
-  +10 ps of setup in the second ECO round's session, the round's setup
-  margin, at which its hold repair stopped. Each ingest input pays the
-  on-chip variation of its register's whole clock branch against the
-  reference register of the port budgets, which shares only the root of
-  the tree with it (the clock structure's cost, run records r16 and
-  r17). The second round's session read that pin at -4.0 ps, because it
-  takes its port budgets from a register 11.4 ps after the mean at SS.
-- The tile views are written for tile clock pins between the slowest
-  edge at SS (56.0 ps) and the fastest at FF (36.5 ps) that r19's top
-  gave. `make boundary-correlation` holds a rebuilt top's tile clock pins
-  to that window (added after r20; r20's pins read 46.8 to 56.0 ps at SS
-  and 37.8 to 49.2 ps at FF when it was tried on r20's databases). At the
-  inputs the views are pessimistic, up to 18.3 ps in setup (checks taken
-  at the 80 ps limit) and 4.9 ps in hold (run r20).
-- The hand-off views of the release are r18's. `make handoff` at 322c894
-  in r21's build folder ran only the third ECO round's stages (the same 7
-  swaps) and then built every view of both levels from r21 (29 files in
-  the manifest, both abstracts checked), but `make handoff-compare` was not
-  run on them, and they are not a release.
+- The top's hold at FF. Sign-off reads one scan connection at -3.5 ps
+  (r22): the stitch by location joined a tile reset copy on the register
+  tree to a register on the east port branch, 59 ps later, and the ECO
+  rounds' sessions read it above 0 but under their 8 ps margin. Flat
+  timing also reads three tile image outputs at -5.1 to -2.8 ps, which
+  sign-off passes through the fast tile view (next item).
+- The tile views. The fast view reads the hold of the tiles' image
+  outputs better than flat timing (23.4 ps on `img_data[77]` in r21), so
+  the top's repair does not see those paths, and the top's tree drove
+  three tile clock pins above the slow view's 56.0 ps at SS in both r21
+  and r22 (up to 59.3 ps). At the inputs the views are pessimistic, up to
+  18.3 ps in setup (checks taken at the 80 ps limit) and 4.9 ps in hold
+  (run r20).
+- The ingest window. On r21's top hold at FF was +0.7 ps at
+  `ingest_valid`; on r22's, sign-off reads the ingest inputs' setup at
+  +21.4 ps and no ingest input among the five worst hold paths at FF. Each ingest
+  input pays the on-chip variation of its register's whole clock branch
+  against the reference register of the port budgets (run records r16
+  and r17).
+- The hand-off views of the release are r18's. `make handoff` was not
+  run on r22, and `make handoff-compare` was last run in r18.
 - The top's setup and hold views read no better than the top's sign-off at
   any of 587 port checks (`make handoff-compare`, run r18), the closest
   0.95 ps under it in hold at `image_data`. The views' hold margin of 12 ps
