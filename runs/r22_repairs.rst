@@ -158,10 +158,16 @@ parasitics, while the top's DRC ran:
 
    ok   sart slow setup hier: 0 of 40 boundary paths more than 2.0 ps better in the hierarchical view, at most 0.3 ps
    FAIL sart slow setup hier: tile clock pins 53.1 to 59.3 ps, at most the view's 56.0 ps (u_tile[3]/clk 59.3 ps, u_tile[6]/clk 59.0 ps, u_tile[7]/clk 56.6 ps)
+   FAIL sart fast hold hier: u_tile[4]/img_data[77] hierarchical slack 11.1 ps is 16.2 ps better than flat -5.1 ps
+   FAIL sart fast hold hier: u_tile[4]/img_data[89] hierarchical slack 20.8 ps is 25.7 ps better than flat -4.9 ps
+   FAIL sart fast hold hier: u_tile[4]/img_data[91] hierarchical slack 15.3 ps is 18.1 ps better than flat -2.8 ps
+   FAIL sart fast hold hier: 7 of 40 boundary paths more than 2.0 ps better in the hierarchical view, at most 25.7 ps
+   ok   sart fast hold hier: tile clock pins 46.1 to 52.0 ps, at least the view's 36.5 ps
 
 Three of the four flat hold misses are the tile's image outputs, the same
 outputs whose hold the fast view read 23.4 ps better than flat timing in
-r21. Sign-off, which reads the tile through its views, passes them, so the
+r21. Here all seven paths that the fast view reads more than 2 ps better
+are image outputs (``img_data``), by up to 25.7 ps. Sign-off, which reads the tile through its views, passes them, so the
 top's repair never saw them. The top's tree again drives three tile clock
 pins above the slow view's 56.0 ps at SS, as in r21.
 

@@ -82,7 +82,7 @@ its typical-only Liberty and is an estimate.
 | Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r22 |
 | Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels | r22, CI |
 | Flat timing across both levels | slack at least 0 | func setup +10.4 ps at SS; hold at FF -5.1 ps on 4 endpoints (three tile image outputs and one scan connection), a miss; shift setup +589.5 ps | `make flat-timing`, r22 |
-| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | setup at SS within 0.3 ps; tile clock pins up to 59.3 ps at SS against the slow view's 56.0 ps, a miss (r22); hold at FF 23.4 ps better on one image output, a miss (r21) | `make boundary-correlation`, r21, r22 |
+| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | setup at SS within 0.3 ps; hold at FF up to 25.7 ps better on 7 of 40 paths, all tile image outputs, a miss; tile clock pins up to 59.3 ps at SS against the slow view's 56.0 ps, a miss | `make boundary-correlation`, r22 |
 
 runs/runs.rst holds every run that decided something, with a record of each.
 The hand-off views, the withdrawn views with their replacements and the
