@@ -115,12 +115,17 @@ at 16:19 by ``make signoff``:
    PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
 
-Every other check that had ended when this record was written passed
-(placement, size, structure, bench with 16 items, design, equiv,
-parasitics, corners, coverage, grid, macros, exceptions, clocks,
-constrained, sdc, gatesim, power, mutants, rtl). DRC was still running.
-The verdict is SIGNOFF FAIL on the slack check, whose two items now stand
-in the pending list.
+Every other check passed (placement, size, structure, bench with 16
+items, design, equiv, parasitics, corners, coverage, grid, macros,
+exceptions, clocks, constrained, sdc, gatesim, power, mutants, rtl, and
+DRC after 2,966 s):
+
+.. code-block:: text
+
+   figures: ... synth_cells=32914 ... power_mw=869.37 period_ns=0.909 setup_slack_ns=0.01073 hold_slack_ns=-0.003453 ...
+   SIGNOFF FAIL sart (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, record
+
+The slack check's two items now stand in the pending list.
 
 Setup is +10.7 ps at SS (``u_tile[7]/psum[32]`` into the spine's sum
 register ``u_spine_sum.g_column[3].g_slot[1].sum_q[27]``), hold +26.9 ps
@@ -193,5 +198,7 @@ What is left
   figures, not the views'.
 - The one scan hold miss (pending rows ``sart:slack``), which a hold
   step in the third round, on pins under the margin, would reach.
-- DRC of the top, and the own checks that ``make signoff`` runs after
-  the top's sign-off, had not ended when this record was written.
+- The own timing checks that ``make signoff`` runs after the top's
+  sign-off had not ended when this record was written; the figures above
+  are from the runs by hand. ``runs/signoff.csv`` holds this run's
+  ``--record`` figures of both levels.

@@ -358,5 +358,5 @@ on its typical-only Liberty and is an estimate.
      - 0
      - -3.5 ps at FF (sign-off), 1 endpoint
      - 0
-     - not ended
+     - 0
      - SIGNOFF FAIL (slack: one scan hold path at FF); flat timing +10.4 ps setup, -5.1 ps hold on 4 endpoints; tile clock pins up to 59.3 ps at SS
