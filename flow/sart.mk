@@ -126,7 +126,8 @@ $(eval $(call eco_round,$(ECO2_VARIANT),$(TOP_ECO),$(ECO_STAMPS)_6_final_gds.sha
 
 # ECO, THIRD ROUND
 # Pins that the second round's detailed route left near the slew limit get faster threshold voltages
-# on their drivers (flow/eco_round3.tcl), without moving a cell or a wire. Sign-off reads this variant.
+# on their drivers, and paths under the hold margin slower ones on their data path's cells
+# (flow/eco_round3.tcl), without moving a cell or a wire. Sign-off reads this variant.
 # Its slew margin is 5 %: the second round's extraction is the layout that sign-off reads.
 ECO3_VARIANT ?= eco3
 TOP_ECO3 := $(BUILD_DIR)/sart/results/asap7/sart/$(ECO3_VARIANT)
