@@ -114,15 +114,25 @@ foreach endpoint $short_ends {
   set capture [get_full_name [get_cells -of_objects $pin]]
   set tried [dict create]
   while {[worst_to $pin min] < $hold_margin} {
-    # The data path's cells, launch first: the path lists its pins from the endpoint back.
-    set path [[lindex [find_timing_paths -to $pin -path_delay min] 0] path]
+    # The data path's cells, launch first: the path lists its pins from the endpoint back, through
+    # the launch clock's tree to its source, and the data path begins at the startpoint.
+    set path_end [lindex [find_timing_paths -to $pin -path_delay min] 0]
+    set start [get_full_name [get_property $path_end startpoint]]
     set cells {}
-    foreach path_pin [lreverse [$path pins]] {
+    set data 0
+    foreach path_pin [lreverse [[$path_end path] pins]] {
+      if {!$data && [get_full_name $path_pin] ne $start} {
+        continue
+      }
+      set data 1
       set cell [get_cells -quiet -of_objects $path_pin]
       if {$cell eq "" || [get_full_name $cell] eq $capture || [lsearch -exact $cells $cell] >= 0} {
         continue
       }
       lappend cells $cell
+    }
+    if {!$data} {
+      utl::error FLW 937 "The hold path to $endpoint does not pass its startpoint $start."
     }
     set swapped_one 0
     foreach cell $cells {
