@@ -299,13 +299,34 @@ FLAT_LIBS_fast = $(call orfs_var,sart_tile,FAST_LIB_FILES)
 FLAT_SPEF_slow = SS
 FLAT_SPEF_fast = FF
 
+# FLAT PARASITICS
+# Read under a tile instance, a SPEF's coupling capacitors on the tile's ports lose their node, and
+# OpenSTA drops them (scripts/flat_spef.py). Flat timing reads copies of sign-off's SPEFs in which
+# those capacitors are grounded on their own net's node, as OpenSTA times every other coupling
+# capacitor.
+FLAT_SPEF_DIR = $(CHECKS_DIR)/flat_spef
+
+FLAT_SPEFS = $(foreach corner,$(FLAT_SPEF_slow) $(FLAT_SPEF_fast),$(FLAT_SPEF_DIR)/sart_$(corner).spef \
+	$(FLAT_SPEF_DIR)/sart_tile_$(corner).spef)
+
+.PHONY: flat-spef
+flat-spef: $(FLAT_SPEFS)
+
+$(FLAT_SPEF_DIR)/sart_tile_%.spef: $(FLAT_DIR)/sart_tile/parasitics/%.spef scripts/flat_spef.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/flat_spef.py tile $< $@
+
+$(FLAT_SPEF_DIR)/sart_%.spef: $(FLAT_DIR)/sart/parasitics/%.spef scripts/flat_spef.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/flat_spef.py top $< $@
+
 # $(call flat_timing,CORNER,MODE,OVERRIDES)
 flat_timing = CORNER=$(1) MODE=$(2) SDC_FILE=constraints/sart.$(2).sdc LIB_FILES='$(FLAT_LIBS_$(1))' \
 	TOP_NETLIST=$(FLAT_DIR)/sart/layout/final.v TILE_NETLIST=$(FLAT_DIR)/sart_tile/layout/final.v \
-	TOP_SPEF=$(FLAT_DIR)/sart/parasitics/$(FLAT_SPEF_$(1)).spef TILE_SPEF=$(FLAT_DIR)/sart_tile/parasitics/$(FLAT_SPEF_$(1)).spef \
+	TOP_SPEF=$(FLAT_SPEF_DIR)/sart_$(FLAT_SPEF_$(1)).spef TILE_SPEF=$(FLAT_SPEF_DIR)/sart_tile_$(FLAT_SPEF_$(1)).spef \
 	REFERENCE_FACTS=$(FLAT_DIR)/sart/timing/$(2)/$(FLAT_SPEF_$(1))/sta.tsv $(3) $(STA) -no_init -exit scripts/flat_timing.tcl
 
-flat-timing:
+flat-timing: flat-spef
 	mkdir -p $(CHECKS_DIR)
 	@status=0; \
 	$(foreach corner,slow fast,$(foreach mode,func shift, \
@@ -315,7 +336,7 @@ flat-timing:
 
 # Four bad inputs: the memory Liberty left out, the top's SPEF given for the tiles, 300 ps more setup
 # uncertainty on clk, and no sign-off facts to take the port budgets' reference from.
-flat-timing-case:
+flat-timing-case: flat-spef
 	mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,$(call flat_timing,slow,func, \
 	  LIB_FILES='$(filter-out %/fakeram_256x64.lib %/fakeregfile_128x64.lib,$(FLAT_LIBS_slow))'), \

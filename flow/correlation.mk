@@ -10,16 +10,20 @@
 BOUNDARY_DIR ?= $(CHECKS_DIR)/boundary_correlation
 BOUNDARY_THREADS ?= 3
 
+# The flat view reads flat-spef's copies of the SPEFs, and the hierarchical view the top's SPEF as
+# sign-off does.
+boundary_top_spef = $(if $(filter flat,$(2)),$(FLAT_SPEF_DIR)/sart_$(FLAT_SPEF_$(1)).spef,$(FLAT_DIR)/sart/parasitics/$(FLAT_SPEF_$(1)).spef)
+
 # $(call boundary_correlation,CORNER,VIEW,DIR,OVERRIDES)
 boundary_correlation = CORNER=$(1) VIEW=$(2) SDC_FILE=constraints/sart.func.sdc LIB_FILES='$(FLAT_LIBS_$(1))' \
 	TOP_NETLIST=$(FLAT_DIR)/sart/layout/final.v TILE_NETLIST=$(FLAT_DIR)/sart_tile/layout/final.v \
-	TOP_SPEF=$(FLAT_DIR)/sart/parasitics/$(FLAT_SPEF_$(1)).spef \
-	TILE_SPEF=$(FLAT_DIR)/sart_tile/parasitics/$(FLAT_SPEF_$(1)).spef TILE_LIB=$(TILE_VIEWS)/sart_tile_$(1).lib \
+	TOP_SPEF=$(call boundary_top_spef,$(1),$(2)) \
+	TILE_SPEF=$(FLAT_SPEF_DIR)/sart_tile_$(FLAT_SPEF_$(1)).spef TILE_LIB=$(TILE_VIEWS)/sart_tile_$(1).lib \
 	TILE_VIEW_SCRIPT=flow/sart_tile/timing_model.tcl \
 	PATHS_FILE=$(3)/flat_paths_$(1).tcl TABLE_FILE=$(3)/$(1).rst \
 	$(4) $(STA) -no_init -threads $(BOUNDARY_THREADS) -exit scripts/boundary_correlation.tcl
 
-boundary-correlation:
+boundary-correlation: flat-spef
 	rm -rf $(BOUNDARY_DIR)
 	mkdir -p $(BOUNDARY_DIR)
 	@status=0; \
@@ -40,7 +44,7 @@ boundary-correlation:
 # 40 ps clock edge, faster than the top's tile clock pins, which the window check must refuse.
 BOUNDARY_CASE_DIR = $(CHECKS_DIR)/boundary_correlation_case
 
-boundary-correlation-case:
+boundary-correlation-case: flat-spef
 	rm -rf $(BOUNDARY_CASE_DIR)
 	mkdir -p $(BOUNDARY_CASE_DIR)
 	$(PYTHON_EXE) tests/cases/optimistic_tile_model.py $(TILE_VIEWS)/sart_tile_slow.lib \
