@@ -618,7 +618,14 @@ cell's footprint and pins, so no cell moves and no wire changes, and the
 round stops if hold ends worse than it began or if more than 100 drivers
 need a swap. On r21 the second round's detailed route left one pin at
 320.8 ps in sign-off (a 137 um net), which the round's session read
-alike, and seven swaps brought it to 313.2 ps.
+alike, and seven swaps brought it to 313.2 ps. The round then takes every
+path still under the 8 ps hold margin and gives a cell of its data path,
+the launch register first and the capture register never, the next slower
+threshold voltage, until the path meets the margin. A swap is undone when
+a path through the cell falls under the setup margin or a pin that it
+drives rises above the slew target, and the round stops if more than 200
+endpoints are under the margin. On r22 the second round had left one scan
+connection at +1.0 ps in its session, which sign-off read at -3.5 ps.
 
 A clock gate is never enabled straight from a tile pin. Its own branch
 clocks it ahead of the registers, so such an enable loses that much of the
