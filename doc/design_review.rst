@@ -14,7 +14,8 @@ east column's sum registers clocked one stage later), each by a reviewer
 with only the requirements and the plan. Case 39 comes from the boundary
 correlation of r19 and the tile's own timing, not from a reviewer. Cases
 40 to 43 come from faults found in the finished design by bench cases
-worked from the interface note and the plan, after r21. Each row gives the failing case, its
+worked from the interface note and the plan, after r21. Cases 44 and 45
+come from r22's top sign-off and its flat timing. Each row gives the failing case, its
 severity, the fix now in the plan or the interface note, and the bench run
 or flow run that covers it. Bench runs are named by their plusargs in the
 design file.
@@ -442,3 +443,30 @@ design file.
      - scan_en is free in shift, with 2 ns outside at the top, where it
        reaches scan_out through the output gates.
      - sign-off timing in shift at both levels
+   * - 44
+     - The ECO rounds' hold margin of 8 ps was not met everywhere: the
+       second round left paths under it, and the third changed only slew.
+       One scan connection, from a tile reset copy on the register tree to
+       a register on the east port branch 59 ps later, read +1.0 ps in the
+       third round's session and -3.5 ps in sign-off at FF (run r22).
+     - medium
+     - The third round gives each path under the hold margin the next
+       slower threshold voltage on a cell of its data path, the launch
+       register first, undoing any swap that costs setup under its margin
+       or slew over its target (plan, section Clocks, reset and test).
+     - run r22e: 80 endpoints, 109 swaps, sign-off hold at FF +4.0 ps
+   * - 45
+     - Flat timing read each tile under its instance path, and OpenSTA
+       dropped the coupling capacitors whose node is a tile port in the
+       tile's SPEF, or a tile pin in the top's: 13 of the 15.8 fF of
+       ``u_tile[4]/img_data[89]``. It then read three tile image outputs'
+       hold at -5.1 to -2.8 ps, and the fast view, written from the tile
+       with its whole SPEF, up to 25.7 ps better (run r22).
+     - medium
+     - Flat timing and the boundary correlation's flat view read copies of
+       sign-off's SPEFs in which those capacitors are grounded on their own
+       net's node (``scripts/flat_spef.py``), as OpenSTA times every other
+       coupling capacitor.
+     - ``make flat-timing`` on r22's sign-off files: hold at FF -3.5 ps on
+       the one scan connection that sign-off failed, and +26.2 ps at
+       ``img_data[89]`` of ``u_tile[4]``

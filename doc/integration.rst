@@ -77,8 +77,9 @@ paths and its hold view for min paths (in OpenSTA, ``read_liberty -max`` and
 block's latest path and each input check the larger of the model's and the
 block's own figure under OCV. In the hold view each output arc carries the
 earliest path. ``make handoff-compare`` holds both slow views to the top's
-sign-off at every port; in run r18 all 587 port checks read no better than
-sign-off, the closest 0.95 ps under it in hold at ``image_data``.
+sign-off at every port; in run r22e all 586 port checks read no better
+than sign-off, the closest 1.64 ps under it in hold at ``image_data[71]``
+(r18: 587 checks, closest 0.95 ps).
 
 The tile's views keep one arc a pin and are read only by the top's flow.
 How closely they follow flat timing at the tile boundary is given under
@@ -141,6 +142,10 @@ delay at the ``clk`` pin is given by the ``max_clock_tree_path`` and
      - 405.7 ps (sign-off); Liberty 220.7 to 496.0 ps
      - 172.4 ps
 
+The table was not taken again on later runs; the Liberty views that
+``make handoff`` writes carry each run's own arcs (r22e: ``min_clock_tree_path``
+324.3 ps and ``max_clock_tree_path`` 716.7 ps on the rising edge at SS).
+
 ``pclk`` reaches its 75 registers in 54.9 to 59.5 ps at SS (run r17). The port
 budgets count from the registers' mean clock arrival, so the chip
 balances its tree to the mean at the ``clk`` pin plus the figure above, at
@@ -168,12 +173,18 @@ in hold (run r20). With the slower edge the tile's port registers read a
 mean insertion of 278.5 ps at SS, 214.5 ps at TT and 177.7 ps at FF in
 these views, against the table's r18 figures, at which r20's top was
 still aimed. On the routed tops of r21 and r22 the tree drove three tile
-clock pins at up to 58.2 and 59.3 ps at SS, above the slow view's 56.0 ps.
-On r21's the fast view read one hold path (``img_data[77]`` of
-``u_tile[0]``) 23.4 ps better than flat timing, with the other 39 within
-0.4 ps, and on r22's flat timing reads three tile image outputs at -5.1 to
--2.8 ps of hold that sign-off through the view passes. These are open
-items.
+clock pins at up to 58.2 and 59.3 ps at SS, above the slow view's 56.0 ps,
+an open item. Flat timing, which these figures compare with, reads copies
+of sign-off's SPEFs in which the coupling capacitors on the tile boundary
+are grounded on their own net's node (``scripts/flat_spef.py``): OpenSTA
+drops them when it reads a tile's SPEF under its instance path, and
+without them flat timing read the tiles' image outputs' hold at FF up to
+25.7 ps worse than the fast view on r21's and r22's tops. With them, on
+r22e's top, the views read the 40 worst boundary paths each way within
+0.3 ps (setup at SS) and 1.4 ps (hold at FF) of flat timing. The fast view
+carries each output's net as the pin's capacitance and loads its arc with
+it as a lump, which reads the hold of ``img_data[89]`` of ``u_tile[4]``
+5.4 ps pessimistic (r22).
 
 Port budgets
 ------------

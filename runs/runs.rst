@@ -360,3 +360,13 @@ on its typical-only Liberty and is an estimate.
      - 0
      - 0
      - SIGNOFF FAIL (slack: one scan hold path at FF); flat timing +10.4 ps setup, -5.1 ps hold on 4 endpoints; tile clock pins up to 59.3 ps at SS
+   * - r22e
+     - top, third ECO round again
+     - r22's build folder, ``make signoff SIGNOFF_FLAGS=--record`` at 3ba2859 (only the third round redone), the top's sign-off again at 9039366 with the pending list renewed
+     - third ECO round with hold swaps (109 swaps), sign-off at both levels, own checks with the flat SPEF copies
+     - +10.7 (sign-off)
+     - 0
+     - +4.0 ps at FF (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS (29 passed) at 9039366, after SIGNOFF FAIL at 3ba2859 on two pending rows with nothing under them; tile SIGNOFF PASS (28 passed); flat timing +10.4 ps setup, +4.0 ps hold; boundary correlation within 0.3 ps (setup) and 1.4 ps (hold), tile clock pins up to 59.3 ps at SS against 56.0 ps

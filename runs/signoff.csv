@@ -6,10 +6,10 @@ sart,core_area_um2,203245
 sart,die_area_um2,209467
 sart,excepted_endpoints,505
 sart,exceptions,16
-sart,hold_slack_ns,-0.003453
+sart,hold_slack_ns,0.004009
 sart,max_delays_ns,10.909
 sart,period_ns,0.909
-sart,power_mw,869.369
+sart,power_mw,869.367
 sart,setup_slack_ns,0.01073
 sart,synth_cells,32914
 sart,timed_endpoints,41807

@@ -9,9 +9,9 @@ and APB registers along a horizontal spine, and eight copies of the hardened
 partition `sart_tile` (one 64 x 64-voxel tile each, six view lanes, 14 SRAMs)
 stand in two rows beside it.
 
-![Routed top of run r22 from its merged GDS: eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_gds.png)
+![Routed top of run r22 from its merged GDS (r22e changes threshold voltages only): eight tiles in two rows beside the spine, 563.9 x 371.4 um](runs/sart_gds.png)
 
-Main is the design of run r22. It carries three RTL repairs and a
+Main is the design of runs r22 and r22e. It carries three RTL repairs and a
 constraint change made after release 1.0, each from a bench case worked
 from the interface note and the plan (design review, cases 40 to 43). The
 tile partial sums, the slice sums and the residual's difference are 28, 31
@@ -25,14 +25,16 @@ threshold voltage, for one scan connection that the new tile routed at
 321.6 ps.
 
 Run r22 is the layout of this design, from a clean clone with an empty
-build folder (record in runs/). The tile gives SIGNOFF PASS (28 passed),
-with setup +26.1 ps at SS and hold +2.6 ps at FF. The top gives SIGNOFF
-FAIL on one scan hold path at FF (-3.5 ps, one endpoint), with setup
-+10.7 ps at SS, and every other check passes (28 passed; failed: slack). Flat timing reads hold at FF
--5.1 ps on three of the tiles' image outputs and on that scan path, which
-sign-off passes through the fast tile view, and the top's tree drives
-three tile clock pins above the slow view's edge. The design is **not
-signed off**, and each miss stands in `signoff/pending`.
+build folder, and run r22e repeats its top's third ECO round on the same
+build folder with a hold step, which gives paths under the hold margin
+slower threshold voltages (records in runs/). The tile gives SIGNOFF PASS
+(28 passed), with setup +26.1 ps at SS and hold +2.6 ps at FF. The top
+gives SIGNOFF PASS (29 passed), with setup +10.7 ps at SS and hold +4.0 ps at FF.
+Flat timing across both levels passes with the same worst figures. One own
+check fails besides the two mutant-survivor proofs: the top's tree drives
+three tile clock pins up to 3.3 ps above the clock edge at which the slow
+tile view is written, so the boundary correlation's window check fails
+(`signoff/pending`).
 
 Release 1.0 (tag `v1.0`, run r18) predates these repairs: its tile sums
 wrap on short geometry vectors, and it is not signed off at the top.
@@ -54,8 +56,9 @@ standing open.
 
 ## Targets and results
 
-Figures are from run r22 on the layouts that `make signoff` built at
-a1add1f, unless another run is named. Every figure through an SRAM rests on
+Figures are from run r22e, r22's layouts with the top's third ECO round
+redone at 3ba2859 (the tile's and the top's flow stages as `make signoff`
+built them at a1add1f), unless another run is named. Every figure through an SRAM rests on
 its typical-only Liberty and is an estimate.
 
 | Target | Specification | Result | Run |
@@ -65,14 +68,14 @@ its typical-only Liberty and is an estimate.
 | Withdrawn macro in netlists, DEF and GDS | none | none at either level | `make check-withdrawn`, `make check-withdrawn-gds`, r22 |
 | Tile setup at SS 0.63 V 100 C, 5 % OCV | slack at least 0 | +26.1 ps | r22 |
 | Tile hold at SS, TT and FF | slack at least 0 | +2.6 ps (FF, at the reciprocal input `recip_data[73]`), +10.1 ps (TT), +25.2 ps (SS) | r22 |
-| Top setup at SS | slack at least 0 | +10.7 ps (`u_tile[7]/psum[32]` into a spine sum register) | r22 |
-| Top hold at SS, TT and FF | slack at least 0 | -3.5 ps at FF on one scan connection, a miss; +9.3 ps (TT), +26.9 ps (SS) | r22 |
-| Top slew, capacitance | within the limits | 0 pins over | r22 |
+| Top setup at SS | slack at least 0 | +10.7 ps (`u_tile[7]/psum[32]` into a spine sum register) | r22e |
+| Top hold at SS, TT and FF | slack at least 0 | +4.0 ps (FF, a scan connection into `u_decoder.g_column[3].recip_data_r[77]`), +10.9 ps (TT), +26.9 ps (SS) | r22e |
+| Top slew, capacitance | within the limits | 0 pins over | r22e |
 | Port budgets: ingest 590 ps, image 410 ps, done 455 ps, APB 4 ns | constrained as specified | constrained and timed, every port register within 45.5 ps of the mean clock arrival (east branch latest +10.7 ps at SS, +25.6 ps at FF; west branch earliest -30.2 ps at SS) | r18 |
 | Partition utilization | 54 % | 54.5 % placed (r09), 57.4 % routed with the clock tree and hold buffers | r22 |
 | Outline and channels | near 1.6:1, channels at most 10 um | 563.93 x 371.44 um (1.52:1, 209,467 um2 of at most 210,000), tile 131.004 x 158.22 um (20,727 um2 of at most 20,800), channels 9.97 um, spine 45 um | `make check-floorplan-top`, r18 |
 | Layers | tile M1 to M6, top M1 to M7 | held by sign-off's routing check at both levels | r22 |
-| SLVT share | at most 28 % | top 13.6 %, block 8.67 % | `make slvt-share`, r22 |
+| SLVT share | at most 28 % | top 13.5 %, block 8.67 % | `make slvt-share`, r22e |
 | Static IR drop | 0.6 % tile, 1.9 % top | 0.44 % tile (r22); 0.84 % top (r18), and sign-off's IR check passes on r22's top | r18, r22 |
 | Power | estimate 0.6 W | 869.4 mW in all, the eight tiles counted at the 107.8 mW of their own run (mostly SRAM Liberty power) | r22 |
 | Cells | about 208,000 in all | 225,387 logic cells in all (top 28,299 and 8 x 24,636) | r18 |
@@ -80,8 +83,8 @@ its typical-only Liberty and is an estimate.
 | Scan | every flop on a chain of one clock | 4 tile chains, 32 through the tiles and 5 of the top's own; shift simulation passes on both routed netlists; `scan_en` timed in shift at both levels | `make scan-shift-tile scan-shift-top`, sign-off, r22 |
 | Four-state reset | no control output unknown after reset | passes at the top and on the tile's RTL | `make reset-sim`, r22 |
 | Coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | pass at both levels | r22, CI |
-| Flat timing across both levels | slack at least 0 | func setup +10.4 ps at SS; hold at FF -5.1 ps on 4 endpoints (three tile image outputs and one scan connection), a miss; shift setup +589.5 ps | `make flat-timing`, r22 |
-| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | setup at SS within 0.3 ps; hold at FF up to 25.7 ps better on 7 of 40 paths, all tile image outputs, a miss; tile clock pins up to 59.3 ps at SS against the slow view's 56.0 ps, a miss | `make boundary-correlation`, r22 |
+| Flat timing across both levels | slack at least 0 | func setup +10.4 ps at SS, hold +4.0 ps at FF; shift setup +590.4 ps, hold +4.0 ps | `make flat-timing`, r22e |
+| Tile views against flat timing at the tile boundary | no view more than 2 ps better, 20 worst paths each way | setup at SS within 0.3 ps, hold at FF within 1.4 ps; tile clock pins up to 59.3 ps at SS against the slow view's 56.0 ps, a miss | `make boundary-correlation`, r22e |
 
 runs/runs.rst holds every run that decided something, with a record of each.
 The hand-off views, the withdrawn views with their replacements and the
@@ -115,7 +118,7 @@ signed off.
 | `make platform` | the run-time platform copy without the withdrawn macro |
 | `make tile-final`, `make tile-views` | the partition to GDS, with threshold voltage swaps on the drivers of pins near the slew limit in its finish stage, then its abstract, netlist and one Liberty view per corner |
 | `make top-final` | the top to GDS on the tile's views |
-| `make top-eco` | the three rounds of the timing ECO on the routed top (variants `eco`, `eco2` and `eco3`, the last one threshold voltage swaps only); sign-off reads the third |
+| `make top-eco` | the three rounds of the timing ECO on the routed top (variants `eco`, `eco2` and `eco3`, the last one threshold voltage swaps only: faster ones on drivers near the slew limit, slower ones on data paths under the hold margin); sign-off reads the third |
 | `make handoff` | both levels' GDS, LEF, Liberty per corner (the top's as a setup view and a hold view, each calibrated at the ports against the routed block), netlists, SPEF and SDC in `build/handoff`, with a manifest; `make handoff-compare` holds the top's slow setup and hold views to the top's sign-off at its ports |
 | `make signoff` | both levels from a clean checkout to GDS with the top's ECO, `signoff run` at both levels and every own check; the tile's sign-off and checks run beside the top's flow, the top's checks beside its sign-off. It took 4 h 47 min on this machine with two ECO rounds, the top at 12 threads (run r21), and runs outside CI. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make adopt-stamps` | writes the stage stamps of a build folder whose results predate them, so that current results are not redone |
@@ -161,13 +164,14 @@ clock pins against the views' clock edge) and
 ports). `lane-survivors` holds the three lane mutants that survive the
 bench against the lane with the tile control, and `tile-survivors` the
 tile's three other survivors against two copies of the tile control and
-reciprocal store (each with a `-case` target). Run r22: the tile's checks
-and the top's checks that run beside its sign-off pass, except
-`lane-survivors` and `tile-survivors`, which fail, each on one mutant that
-its proof leaves undecided, and `floorplan-figures-case`, whose broken-chain
-case matched the old tile's flop count (mended in a214f1c and passing when
-run again by hand). `flat-timing` and `boundary-correlation`, run by hand on
-r22's sign-off files, fail (pending list).
+reciprocal store (each with a `-case` target). Run r22e: every own check
+and every `-case` target passes, except `lane-survivors` and
+`tile-survivors`, which fail, each on one mutant that its proof leaves
+undecided, and `boundary-correlation`, whose window check refuses three
+tile clock pins above the slow view's edge (pending list). Flat timing
+reads copies of sign-off's SPEFs in which the coupling capacitors on the
+tile boundary are grounded (`scripts/flat_spef.py`), because OpenSTA drops
+them when it reads a tile's SPEF under its instance path.
 `handoff-compare` was last run in r18.
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
@@ -176,32 +180,32 @@ bug in the design's own hazards, and requires the bench or
 
 ## Open items
 
-- The top's hold at FF. Sign-off reads one scan connection at -3.5 ps
-  (r22): the stitch by location joined a tile reset copy on the register
-  tree to a register on the east port branch, 59 ps later, and the ECO
-  rounds' sessions read it above 0 but under their 8 ps margin. Flat
-  timing also reads three tile image outputs at -5.1 to -2.8 ps, which
-  sign-off passes through the fast tile view (next item).
-- The tile views. The fast view reads the hold of the tiles' image
-  outputs better than flat timing (23.4 ps on `img_data[77]` in r21), so
-  the top's repair does not see those paths, and the top's tree drove
-  three tile clock pins above the slow view's 56.0 ps at SS in both r21
-  and r22 (up to 59.3 ps). At the inputs the views are pessimistic, up to
-  18.3 ps in setup (checks taken at the 80 ps limit) and 4.9 ps in hold
-  (run r20).
+- The slow tile view's clock edge. The top's tree drove three tile clock
+  pins at up to 58.2 and 59.3 ps at SS in r21 and r22, above the 56.0 ps
+  at which the slow view is written, so that view reads the tiles'
+  insertion up to about 0.6 ps short (mean port-register insertion
+  274.6 ps at a 56.0 ps edge, 276.0 ps in a trial view at 64.0 ps); the setup paths across the
+  boundary still read within 0.3 ps of flat timing. A view written at a
+  slower edge needs a new top, since the views are an input of every top
+  stage. At the inputs the views are pessimistic, up to 18.3 ps in setup
+  (checks taken at the 80 ps limit) and 4.9 ps in hold (run r20), and at
+  the image outputs the fast view's lumped load reads hold 5.4 ps
+  pessimistic (r22, `u_tile[4]/img_data[89]`).
 - The ingest window. On r21's top hold at FF was +0.7 ps at
-  `ingest_valid`; on r22's, sign-off reads the ingest inputs' setup at
-  +21.4 ps and no ingest input among the five worst hold paths at FF. Each ingest
+  `ingest_valid`; on r22e's, sign-off reads the ingest inputs' setup at
+  +17.4 ps and their hold at FF at +9.2 ps, after the third round gave
+  their hold buffers slower threshold voltages. Each ingest
   input pays the on-chip variation of its register's whole clock branch
   against the reference register of the port budgets (run records r16
   and r17).
-- The hand-off views of the release are r18's. `make handoff` was not
-  run on r22, and `make handoff-compare` was last run in r18.
+- The hand-off views of release 1.0 are r18's. `make handoff` was run on
+  r22e's build folder (at 9039366, no flow stage redone), and
+  `make handoff-compare` passes on it.
 - The top's setup and hold views read no better than the top's sign-off at
-  any of 587 port checks (`make handoff-compare`, run r18), the closest
-  0.95 ps under it in hold at `image_data`. The views' hold margin of 12 ps
-  was taken from r17's databases, so r18 is its first test, and one more
-  run would show whether 12 ps holds.
+  any of 586 port checks (`make handoff-compare`, run r22e), the closest
+  1.64 ps under it in hold at `image_data[71]` (r18: 587 checks, closest
+  0.95 ps). The views' hold margin of 12 ps was taken from r17's databases
+  and has now held on r18 and r22e.
 - Mutant survivors. Seven mutants survive the bench at the two levels and
   pass both levels' mutant bars. A bench check on internal signals would
   catch the tile's four, but sign-off's design check refuses a bench that
