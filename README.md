@@ -172,7 +172,7 @@ tile clock pins above the slow view's edge (pending list). Flat timing
 reads copies of sign-off's SPEFs in which the coupling capacitors on the
 tile boundary are grounded (`scripts/flat_spef.py`), because OpenSTA drops
 them when it reads a tile's SPEF under its instance path.
-`handoff-compare` was last run in r18.
+`handoff-compare` passes on r22e's hand-off views.
 
 Sign-off's fault check plants the patches in `faults/`, each a deliberate test
 bug in the design's own hazards, and requires the bench or
@@ -198,10 +198,9 @@ bug in the design's own hazards, and requires the bench or
   input pays the on-chip variation of its register's whole clock branch
   against the reference register of the port budgets (run records r16
   and r17).
-- The hand-off views of release 1.0 are r18's. `make handoff` was run on
-  r22e's build folder (at 9039366, no flow stage redone), and
-  `make handoff-compare` passes on it.
-- The top's setup and hold views read no better than the top's sign-off at
+- The top's hand-off views. `make handoff` ran on r22e's build folder (at
+  9039366, no flow stage redone); release 1.0's views are r18's. The
+  top's setup and hold views read no better than the top's sign-off at
   any of 586 port checks (`make handoff-compare`, run r22e), the closest
   1.64 ps under it in hold at `image_data[71]` (r18: 587 checks, closest
   0.95 ps). The views' hold margin of 12 ps was taken from r17's databases
