@@ -61,9 +61,9 @@ pending list, failed only because two pending rows had nothing under them:
    PASS  drc          3 of 3 items passed, 3029 s
    SIGNOFF PASS sart: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
 
-The runs in the clone list ``lock`` as not applicable, since the locked
-limits lie outside it; ``signoff run --only lock`` from the main checkout
-passes at both levels (2 of 2 items each).
+Sign-off in the clone lists ``lock`` as not applicable; ``signoff run
+--only lock`` from the main checkout passes at both levels (2 of 2 items
+each).
 
 The top's setup is +10.7 ps at SS (``u_tile[7]/psum[32]`` into the spine
 sum register ``u_spine_sum.g_column[3].g_slot[1].sum_q[27]``), as in
