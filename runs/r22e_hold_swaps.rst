@@ -114,7 +114,8 @@ there by 5.4 ps.
    ok   sart fast hold hier: 0 of 40 boundary paths more than 2.0 ps better in the hierarchical view, at most 1.4 ps
    ok   sart fast hold hier: tile clock pins 46.1 to 52.0 ps, at least the view's 36.5 ps
 
-Flat timing passes and equals sign-off's worst figures. The boundary
+Flat timing passes: its worst hold equals sign-off's, and its worst setup
+is 0.3 ps under sign-off's. The boundary
 correlation passes at FF, within 1.4 ps on the 40 worst hold paths, and
 fails at SS only because three tile clock pins exceed the slow view's
 56.0 ps clock edge, by up to 3.3 ps (pending row ``boundary_correlation``).

@@ -30,7 +30,8 @@ build folder with a hold step, which gives paths under the hold margin
 slower threshold voltages (records in runs/). The tile gives SIGNOFF PASS
 (28 passed), with setup +26.1 ps at SS and hold +2.6 ps at FF. The top
 gives SIGNOFF PASS (29 passed), with setup +10.7 ps at SS and hold +4.0 ps at FF.
-Flat timing across both levels passes with the same worst figures. One own
+Flat timing across both levels passes, with setup +10.4 ps at SS and hold
++4.0 ps at FF. One own
 check fails besides the two mutant-survivor proofs: the top's tree drives
 three tile clock pins up to 3.3 ps above the clock edge at which the slow
 tile view is written, so the boundary correlation's window check fails
